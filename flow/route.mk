@@ -201,7 +201,7 @@ check-gds-layers: $(BUILD)/6_final.gds
 
 own-checks:
 	@failed=""; \
-	for check in check-clock check-slvt check-grid-tracks check-gds-layers; do \
+	for check in check-clock check-slvt check-grid-tracks check-gds-layers scan-sim reset-sim reset-sim-netlist; do \
 	  echo "own checks: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -243,7 +243,8 @@ own-checks-selftest: check-clock-selftest check-slvt-selftest check-grid-tracks-
 
 # Every stage from synthesis to the views, then sign-off and the own checks
 # The target fails where an own check fails. The verdict of signoff is printed as it stands.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(VIEW_FILES) $(BUILD)/6_final.gds
-	@status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff-full || status=$$?; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff-full || status=$$?; \
 	echo "signoff: signoff run ended with status $$status, report in build/signoff-full"
 	@$(MAKE) --no-print-directory own-checks
