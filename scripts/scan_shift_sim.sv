@@ -85,25 +85,54 @@ module scan_shift_bench;
 
 endmodule
 
-// Integrated clock gate, which read_liberty leaves out
-module ICGx1_ASAP7_75t_R (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable;
-
-  always_latch begin
-    if (!CLK) begin
-      enable = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable;
-
+// Integrated clock gates, which read_liberty leaves out
+// Every size and Vt gets the same model, since the tree stage clones gates at other sizes and Vt.
+`define ICG_MODEL(NAME) \
+module NAME ( \
+  input  logic CLK, \
+  input  logic ENA, \
+  input  logic SE, \
+  output logic GCLK \
+); \
+  logic enable; \
+  always_latch begin \
+    if (!CLK) begin \
+      enable = ENA | SE; \
+    end \
+  end \
+  assign GCLK = CLK & enable; \
 endmodule
+
+`ICG_MODEL(ICGx1_ASAP7_75t_R)
+`ICG_MODEL(ICGx2_ASAP7_75t_R)
+`ICG_MODEL(ICGx2p67DC_ASAP7_75t_R)
+`ICG_MODEL(ICGx3_ASAP7_75t_R)
+`ICG_MODEL(ICGx4DC_ASAP7_75t_R)
+`ICG_MODEL(ICGx4_ASAP7_75t_R)
+`ICG_MODEL(ICGx5_ASAP7_75t_R)
+`ICG_MODEL(ICGx5p33DC_ASAP7_75t_R)
+`ICG_MODEL(ICGx6p67DC_ASAP7_75t_R)
+`ICG_MODEL(ICGx8DC_ASAP7_75t_R)
+`ICG_MODEL(ICGx1_ASAP7_75t_L)
+`ICG_MODEL(ICGx2_ASAP7_75t_L)
+`ICG_MODEL(ICGx2p67DC_ASAP7_75t_L)
+`ICG_MODEL(ICGx3_ASAP7_75t_L)
+`ICG_MODEL(ICGx4DC_ASAP7_75t_L)
+`ICG_MODEL(ICGx4_ASAP7_75t_L)
+`ICG_MODEL(ICGx5_ASAP7_75t_L)
+`ICG_MODEL(ICGx5p33DC_ASAP7_75t_L)
+`ICG_MODEL(ICGx6p67DC_ASAP7_75t_L)
+`ICG_MODEL(ICGx8DC_ASAP7_75t_L)
+`ICG_MODEL(ICGx1_ASAP7_75t_SL)
+`ICG_MODEL(ICGx2_ASAP7_75t_SL)
+`ICG_MODEL(ICGx2p67DC_ASAP7_75t_SL)
+`ICG_MODEL(ICGx3_ASAP7_75t_SL)
+`ICG_MODEL(ICGx4DC_ASAP7_75t_SL)
+`ICG_MODEL(ICGx4_ASAP7_75t_SL)
+`ICG_MODEL(ICGx5_ASAP7_75t_SL)
+`ICG_MODEL(ICGx5p33DC_ASAP7_75t_SL)
+`ICG_MODEL(ICGx6p67DC_ASAP7_75t_SL)
+`ICG_MODEL(ICGx8DC_ASAP7_75t_SL)
 
 // Well tap, which has no pins
 module TAPCELL_ASAP7_75t_L;

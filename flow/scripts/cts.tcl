@@ -412,6 +412,11 @@ foreach clock_port {clk_core clk_fab} {
 }
 puts "Trunk nets with double spacing: $trunk_nets"
 
+# Restitch the scan chains by clock leaf
+# Chains stitched by location before the tree hop between leaves whose arrivals differ by up
+# to 50 ps, which left about 2,000 hold misses on scan inputs for repair (r04).
+source $::env(SCRIPTS_DIR)/scan_restitch.tcl
+
 # Time with the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
