@@ -67,3 +67,30 @@ reason = "Gray-coded FIFO pointers (synthesis merges each top bit with the binar
 scheme = "qualified"
 from = ["u_walk_port.u_request_fifo.memory", "u_walk_port.u_response_fifo.memory"]
 reason = "FIFO words are read only once the synchronised write pointer has passed them"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["xlt_req_va[0]", "xlt_req_va[1]", "xlt_req_va[2]", "xlt_req_va[3]", "xlt_req_va[4]", "xlt_req_va[5]", "xlt_req_va[6]", "xlt_req_va[7]", "xlt_req_va[8]", "xlt_req_va[9]", "xlt_req_va[10]", "xlt_req_va[11]"]
+reason = "page offset of the virtual address, which the translation ignores (IOTLB interface, section Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["walk_rsp_data[6]", "walk_rsp_data[7]", "walk_rsp_data[8]", "walk_rsp_data[9]", "walk_rsp_data[10]", "walk_rsp_data[11]",
+         "walk_rsp_data[48]", "walk_rsp_data[49]", "walk_rsp_data[50]", "walk_rsp_data[51]", "walk_rsp_data[52]", "walk_rsp_data[53]", "walk_rsp_data[54]", "walk_rsp_data[55]", "walk_rsp_data[56]", "walk_rsp_data[57]", "walk_rsp_data[58]", "walk_rsp_data[59]", "walk_rsp_data[60]", "walk_rsp_data[61]", "walk_rsp_data[62]", "walk_rsp_data[63]"]
+reason = "descriptor bits that the specification lists as ignored (IOTLB interface, section Translation)"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[53]", "cmd_data[54]", "cmd_data[55]"]
+reason = "command packet bits that no opcode uses, which must be zero and are ignored (IOTLB interface, section Command packets)"
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[26]", "cpl_data[27]"]
+reason = "the completion's error code is 1 or 2 and the SYNC code is 0, so bits 27:26 are always zero"
+
+# Registers that synthesis removes
+[[retimed]]
+registers = ["u_walker.g_walk[*].u_context.s1_fill_q[0]", "u_walker.g_walk[*].u_context.s2_fill_q[0]"]
+reason = "the valid bit of a walk's fill row is only ever loaded with one and has no reset, so synthesis ties it to one"
