@@ -447,29 +447,34 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is a 3:2 rectangle with its long side east-west, at a starting utilisation of 50%. The outline is fixed
-at RTL freeze from the first synthesis. Until then it rests on the estimates below.
+The core is a 3:2 rectangle with its long side east-west, at a starting utilisation of 50%. The RTL is frozen
+at commit 41d87a5, and the outline below is fixed from the synthesised netlist of that commit. Any later RTL
+change needs a reason from a report, a review finding or a failing test, and a change of outline needs the same.
 
-.. list-table:: Core size (estimate)
+.. list-table:: Outline at RTL freeze
    :header-rows: 1
    :widths: 55 45
 
    * - Item
      - Value
-   * - Cells, about 50,000
-     - about 8,000 um2
-   * - Of which scan flops, 12,000 x 0.3645 um2 (SDFHx1)
-     - 4,374 um2
-   * - Of which other cells, about 38,000 at 0.095 um2 on average (a NAND2x1 is 0.087 um2)
-     - about 3,600 um2
+   * - Cell area with scan flops (14,220 flops as SDFHx1)
+     - 10,970.9 um2
    * - Macro area
-     - 14,348 um2
-   * - Core area at 50%, (8,000 + 14,348) / 0.5
-     - 44,696 um2
-   * - Width, sqrt(44,696 x 1.5)
-     - 259 um
-   * - Height, 44,696 / 259
-     - 173 um
+     - 14,348.0 um2
+   * - Core area at 50%, (10,970.9 + 14,348.0) / 0.5
+     - 50,637.8 um2
+   * - Core, width snapped to 0.432 um and height to 2.16 um
+     - 275.616 x 185.760 um (51,198.4 um2)
+   * - Core margin on each side
+     - 2.16 um
+   * - Die (width x height)
+     - 279.936 x 190.080 um
+   * - Die area (die_area_um2)
+     - 53,210.2 um2
+
+The snapping leaves a starting utilisation of 49.5% (25,318.9 um2 of 51,198.4 um2). The estimate that sized the plan (about 50,000
+cells, 44,696 um2 of core) was short because the synthesised netlist has 71,790 cells and 14,220 flops at
+``WALKS`` = 6.
 
 Macro placement
 ~~~~~~~~~~~~~~~
