@@ -89,8 +89,3 @@ reason = "command packet bits that no opcode uses, which must be zero and are ig
 what = "constant_output"
 names = ["cpl_data[26]", "cpl_data[27]"]
 reason = "the completion's error code is 1 or 2 and the SYNC code is 0, so bits 27:26 are always zero"
-
-# Registers that synthesis removes
-[[retimed]]
-registers = ["u_walker.g_walk[*].u_context.s1_fill_q[0]", "u_walker.g_walk[*].u_context.s2_fill_q[0]"]
-reason = "the valid bit of a walk's fill row is only ever loaded with one and has no reset, so synthesis ties it to one"
