@@ -322,6 +322,12 @@ module iotlb_miss_queue #(
         end
       end
     end
+
+    // Clear the links at reset. An invalid entry never reads its link, but after mapping an unknown link
+    // still reaches pick_valid_q in four-state gate simulation.
+    if (!rst_n) begin
+      link_q <= '0;
+    end
   end
 
   assign count = used_q + {4'd0, in_valid_q};

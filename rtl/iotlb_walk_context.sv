@@ -477,6 +477,13 @@ module iotlb_walk_context
       default: begin
       end
     endcase
+
+    // Clear the fill rows' valid bits at reset. A row is offered only once it is complete, so
+    // without a reset synthesis ties the bit to one and the netlist no longer matches the RTL.
+    if (!rst_n) begin
+      s1_fill_q.valid <= 1'b0;
+      s2_fill_q.valid <= 1'b0;
+    end
   end
 
   // track the fabric read
