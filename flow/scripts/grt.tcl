@@ -73,10 +73,8 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
 # Go on to the database and reports when the cap is reached (RSZ-0060), so the miss can be
 # examined. The error stays in the log, and make fails the stage on it.
-# Bound the hold repair by iterations. In r05 its total slack stopped improving after about
-# 2,300 iterations at -0.66 ns, and the next 800 added about 1,500 buffers for nothing.
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -max_iterations $::env(HOLD_ITERATIONS) -verbose} message]} {
+      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
   puts "Hold repair stopped: $message"
 }
 detailed_placement
