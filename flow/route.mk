@@ -69,7 +69,7 @@ define route_stage
 	@if grep -E '^\[ERROR' $(BUILD)/logs/$(1).log; then mv -f $@ $@.failed 2>/dev/null; exit 1; fi
 endef
 
-.PHONY: cts grt route final gds views signoff check-clock check-clock-cts check-slvt check-grid-tracks \
+.PHONY: cts grt route final gds views pictures signoff check-clock check-clock-cts check-slvt check-grid-tracks \
   check-gds-layers own-checks check-clock-selftest check-slvt-selftest check-grid-tracks-selftest \
   check-gds-layers-selftest own-checks-selftest
 
@@ -113,6 +113,10 @@ $(BUILD)/stamps/final.sha: $(BUILD)/5_route.odb
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/stamps/final.sha
 	$(call route_stage,6_final,$(ROUTE_SCRIPTS)/final.tcl)
+
+# Pictures of the final layout, for the run records
+pictures: $(BUILD)/6_final.odb
+	$(call route_stage,6_pictures,$(ROUTE_SCRIPTS)/pictures.tcl)
 
 # Stream the GDS with the seven-layer map
 STREAM_INPUTS := $(BUILD)/6_final.def $(ROUTE_SCRIPTS)/gds.py $(STREAM_TECH) $(PNR_TECH_LEF) \

@@ -67,6 +67,20 @@ set overflow [report_overflow "first pass" $congestion]
 estimate_parasitics -global_routing
 report_timing_summary "after global route"
 
+# Hold the clock tree in place
+# In r06, legalising the repair moved cells by up to 11 um, and after the reroute the worst
+# hold went from -4 ps on the repaired estimate to -56 ps, mostly on gated branches.
+set tree_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match ICG* [[$inst getMaster] getName]] ||
+      [string match clkbuf_* $name] || [string match clock_* $name] || [string match clkgate_* $name]} {
+    $inst setPlacementStatus FIRM
+    incr tree_cells
+  }
+}
+puts "Clock tree cells held in place: $tree_cells"
+
 # Repair on the global routes
 global_route -start_incremental
 repair_design
@@ -83,6 +97,20 @@ set repaired_congestion $reports/5_1_grt_congestion_repair.rpt
 file delete $repaired_congestion
 global_route -end_incremental -congestion_report_file $repaired_congestion
 set overflow [report_overflow "after repair" $repaired_congestion]
+
+# Repair hold once more on the rerouted nets
+estimate_parasitics -global_routing
+report_timing_summary "after global route and the first repair"
+global_route -start_incremental
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
+  puts "Hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+file delete $repaired_congestion
+global_route -end_incremental -congestion_report_file $repaired_congestion
+set overflow [report_overflow "after the second repair" $repaired_congestion]
 
 # Picture the congestion
 save_image -width 1600 \
