@@ -98,7 +98,10 @@ Runs
    * - ``+test=miss``
      - Every pair of stage-1 and stage-2 leaf sizes, with a first walk from an empty region and then neighbouring
        pages that meet the walk caches. R6: eight walks are held on their leaf reads, then 8 misses go to one new
-       page, which must be read exactly once. The same check runs with walks free. Stage-1 and stage-2 faults
+       page, which must be read exactly once. The same check runs with walks free. ``case_start_entry``: with 0 to
+       12 misses waiting and up to three walks held on their stage-1 leaf reads, one miss goes to a new page so
+       that it lands in each queue entry in turn, and that page's leaf descriptor must be read exactly once.
+       Stage-1 and stage-2 faults
        must be walked again, and once the descriptor is valid the page must translate without an invalidation.
    * - ``+test=inv_s1``
      - Each INV_S1 form after changes to non-global and global pages in two ASIDs. R2: a walk held on its read at
@@ -117,7 +120,10 @@ Runs
        ``case_unknown_size``: the walk for IPA 0x5000 is held on its stage-2 level-1 or level-2 read while the 2 MiB
        block at IPA 0 changes and IPA 0 is invalidated and synced. ``case_walk_records``: after a core reset, 0 to
        10 rounds in which every walk context runs one full walk, then one walk held on its stage-2 leaf read (see
-       below).
+       below). ``case_table_move``: a page's level-3 stage-1 table sits at a table IPA that sets one of six bits
+       of the bucket's IPA fold, the walk is held on its read of the level-3 descriptor, and the table IPA is
+       mapped to a new table page with another leaf before INV_S2 of that IPA and a SYNC. The answer must come
+       through the new table. Six cases run on walk 0, and five behind 1 to 5 other held walks.
    * - ``+test=sync_race``
      - R1: INV_S2 of a 2 MiB mapping, INV_S1 of all VAs and INV_S2_VM, each followed by a SYNC, under a request on
        every cycle that hits. The SYNC must complete within 8,000 cycles. A miss under the same stream must be
@@ -125,6 +131,9 @@ Runs
        150 cycles of the walk's last fabric answer. ``case_sync_rsp_ready_low``: a SYNC with no response queued,
        with ``xlt_rsp_ready`` dropped 0 to 15 cycles after its acceptance, must complete within 1,000 cycles while
        ``xlt_rsp_ready`` stays low. R3: INV_S2 sent from 6 cycles before to 17 cycles after a walk's last answer.
+       ``case_answer_withdrawn``: with ``xlt_rsp_ready`` low, hits and one walk answer fill the response queue so
+       that a second walk's answer waits, then that page changes and INV_S1 and a SYNC follow. Responses are let
+       out one at a time until the SYNC completes, and none may carry the removed translation.
        ``case_fill_pending_sweep``: pages X and Y in one 2 MiB IPA region (so one bucket) and one leaf set. X's
        walk is held on its last read, and INV_S2 of Y is sent from 6 cycles before the release of that read to
        20 cycles after it, so that some invalidations arrive before the walk's last answer. The 27 offsets run
@@ -255,13 +264,20 @@ transfers on the third edge after a reset pin falls (three in ``rst_core``, thre
 answer, and ``case_reset_replacement`` found the first page replaced in all 256 sets
 after both resets.
 
-``signoff run signoff/iotlb.toml --only mutants`` on the previous version of the bench caught 26 of 30 mutants
-over all modules (bar 26) and 17 of 20 in control logic (bar 14). Of the survivors, one makes the stage-1 walk
-cache remove more on INV_S2, which only costs reads. One removes the wait of an aborted walk for its dropped fill.
-One lets a sweep clear a bucket bit while a fill to the set is pending (``leaf_conflict`` stuck at 0 in the clear
-mask of ``iotlb_sweep``), and one changes the miss queue's candidate selection. The control survivors are in the
-miss queue's answer withdrawal and walk release. The last two of the first group and the control survivors have
-not been analysed further. The mutants check has not been run again with the current bench.
+``signoff run signoff/iotlb.toml --only mutants`` on the bench with ``case_start_entry``, ``case_table_move``
+and ``case_answer_withdrawn`` caught 28 of 30 mutants over all modules (bar 26) and 19 of 20 in control logic
+(bar 14), on the RTL of commit dc2a28c. Those three cases were written for survivors of the run before, each of
+which was applied by hand to a copy of the RTL and fails its run there: bit 3 of the miss queue's start mask
+stuck at 0 (``miss``), bit 5 of the bucket hash stuck at 0 in walk 0's record (``inv_s2``), and the miss
+queue's ``answer_load`` and ``answer_blocked`` stuck at 0 (``sync_race``).
+
+Three survivors are taken as equivalent at the ports, by argument and not by proof. ``fill_holding`` stuck at 0
+for walk 3 only lets an aborted walk restart before its dropped fill has finished, which changes when reads are
+issued and nothing else. The stage-1 walk cache match stuck at 1 for INV_S2 removes more stage-1 walk entries,
+which only costs reads. The idle case match for walk 0's record count stuck at 1 differs only if a walk is
+started while it is not idle, which the miss queue never does (an instrumented copy of the RTL saw no such start
+in the 12 runs). The first two are equivalent only because the specification leaves the number and timing of
+fabric reads free.
 
 ``case_fill_pending_sweep`` was widened because that survivor escaped it. A copy of the design with
 ``leaf_conflict`` forced to 0 in the clear mask now fails ``sync_race`` with seeds 1, 2 and 3. Each run stops at
@@ -324,8 +340,8 @@ What is not checked
   the window. A change to the fill or sweep timing can move the window out of the offsets again, and the bench
   would not notice.
 - INV_S2 does not drop stale stage-1 results. A stale fault is dropped only by an invalidation of its own page.
-  Stage-2 changes to pages that hold stage-1 tables are made only in ``case_vmid_reuse``. In these cases the
-  bench allows more than the specification does.
+  Stage-2 changes to pages that hold stage-1 tables are made only in ``case_vmid_reuse`` and
+  ``case_table_move``. In these cases the bench allows more than the specification does.
 - The hold rule on ``walk_req`` is not checked while either reset pin is low, nor for 500 ``clk_core`` cycles
   after a core reset. The specification lets the fabric side drop ``walk_req_valid`` while a core reset drains
   outstanding reads.

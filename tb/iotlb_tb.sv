@@ -209,6 +209,7 @@ module iotlb_tb;
   int stall_min = 20;
   int stall_max = 200;
   int rsp_stall_left = 0;
+  int rsp_budget = -1;
   int cpl_stall_left = 0;
   int walk_stall_left = 0;
 
@@ -708,8 +709,15 @@ module iotlb_tb;
 
     drive_request(req_fire);
     drive_command(cmd_fire);
+
+    // A budget of zero or more lets exactly that many responses out.
+    if (rsp_fire && rsp_budget > 0)
+      rsp_budget--;
     if (started) begin
-      xlt_rsp_ready <= ready_draw(rsp_ready_pct, rsp_stall_per_10k, rsp_stall_left);
+      if (rsp_budget >= 0)
+        xlt_rsp_ready <= rsp_budget > 0;
+      else
+        xlt_rsp_ready <= ready_draw(rsp_ready_pct, rsp_stall_per_10k, rsp_stall_left);
       cpl_ready <= ready_draw(cpl_ready_pct, cpl_stall_per_10k, cpl_stall_left);
     end
     generate_traffic();
@@ -1343,6 +1351,43 @@ module iotlb_tb;
       fail($sformatf("R6: %0d read sequences for one page missed by 8 requests, expected 1", reads_at(q_desc)));
     case_result($sformatf("R6 burst to one page with %0d walks busy, one read sequence", busy), e);
 
+    // a new page in each miss queue entry in turn, with up to three walks held on their leaf reads
+    for (int used = 0; used < 13; used++) begin
+      bit [47:0] base;
+      bit [47:0] busy_va[3];
+      bit [47:0] busy_leaf[3];
+      int        prior[3];
+      bit [47:0] new_va;
+      bit [47:0] new_leaf;
+      e = errors;
+      base = 48'h0000_5200_0000 + 48'(used) * 48'h20_0000;
+      for (int k = 0; k < 3; k++) begin
+        busy_va[k] = base + 48'(k) * 48'h1000;
+        void'(map_page(a1, busy_va[k], 3'b111, 3'b111, 0));
+        busy_leaf[k] = s1_desc(a1, busy_va[k], 3);
+        prior[k] = reads_at(busy_leaf[k]);
+        hold(busy_leaf[k]);
+      end
+      new_va = base + 48'h8000;
+      void'(map_page(a1, new_va, 3'b101, 3'b111, 0));
+      new_leaf = s1_desc(a1, new_va, 3);
+
+      // occupy the first entries, then miss on the new page
+      for (int n = 0; n < used; n++)
+        void'(ask(a1, busy_va[n % 3]));
+      for (int k = 0; k < 3 && k < used; k++)
+        wait_read(busy_leaf[k], prior[k], 3000, "case_start_entry");
+      wait_core(40);
+      void'(ask(a1, new_va));
+      wait_core(200);
+      release_all();
+      wait_idle(4000, "case_start_entry");
+      if (reads_at(new_leaf) != 1)
+        fail($sformatf("case_start_entry: %0d reads of the leaf of a page missed once behind %0d waiting misses, expected 1",
+                       reads_at(new_leaf), used));
+      case_result($sformatf("case_start_entry, a new page missed behind %0d waiting misses walks once", used), e);
+    end
+
     // misses to one page, walks free
     e = errors;
     void'(map_page(a1, va_r6 + 48'h40_0000, 3'b101, 3'b111, 0));
@@ -1801,6 +1846,91 @@ module iotlb_tb;
     fab_delay_max = 12;
   endtask
 
+  // A walk held on its level-3 stage-1 read through a table IPA, which INV_S2 then moves to a new table. The walk
+  // has used that IPA's translation, so it must restart and answer through the new table. Each table IPA sets one
+  // bit of the bucket's IPA fold. The first six walks start with no other walk busy, the rest behind 1 to 5 walks
+  // held on their own leaf reads.
+  task automatic table_move(vm_env v, ctx_env c);
+    for (int n = 0; n < 11; n++) begin
+      int        others;
+      int        fold_bit;
+      bit [47:0] va;
+      bit [47:0] table_ipa;
+      bit [47:0] old_table;
+      bit [47:0] new_table;
+      bit [47:0] new_ipa;
+      bit [47:0] held;
+      bit [47:0] other_leaf[$];
+      bit [23:0] token;
+      longint    serial;
+      answer_t   expected;
+      int        prior;
+      int        id;
+      int        n_wait;
+      int        e;
+      string     name;
+      e = errors;
+      others = n < 6 ? 0 : n - 5;
+      fold_bit = n < 6 ? n : others;
+      name = $sformatf("case_table_move, INV_S2 of the level-3 table IPA with bucket fold bit %0d, %0d other walks busy",
+                       fold_bit, others);
+
+      // route the page's level-3 table through a table IPA of its own
+      va = 48'h0000_7E00_0000 + 48'(n) * 48'h20_0000;
+      void'(map_page(c, va, 3'b011, 3'b111, 0));
+      old_table = s1_desc(c, va, 3) >> 12 << 12;
+      table_ipa = (48'h1 << (21 + fold_bit)) | (48'(n + 1) << 12);
+      map_s2(v, table_ipa, 3, old_table, 3'b110);
+      set_desc(s1_desc(c, va, 2), table_desc(table_ipa));
+      track(c, va);
+      held = s1_desc(c, va, 3);
+
+      // hold the other walks on their leaf reads
+      for (int k = 0; k < others; k++) begin
+        bit [47:0] other_va;
+        other_va = 48'h0000_6F00_0000 + 48'(n) * 48'h20_0000 + 48'(k) * 48'h1000;
+        void'(map_page(c, other_va, 3'b111, 3'b111, 0));
+        other_leaf.push_back(s1_desc(c, other_va, 3));
+        prior = reads_at(other_leaf[k]);
+        hold(other_leaf[k]);
+        void'(ask(c, other_va));
+        wait_read(other_leaf[k], prior, 3000, name);
+      end
+
+      // hold the walk on its read of the old table
+      prior = reads_at(held);
+      hold(held);
+      serial = ask(c, va);
+      wait_read(held, prior, 3000, name);
+      id = read_id_at(held);
+
+      // move the table to a new page with another leaf, invalidate its IPA and sync
+      new_ipa = model.alloc_ipa(3);
+      map_s2(v, new_ipa, 3, model.random_pa(3), 3'b111);
+      new_table = model.alloc_s2_table();
+      model.write(new_table + desc_offset(va, 3), leaf_desc(new_ipa, 3, 3'b110, 0));
+      set_desc(s2_desc(v, table_ipa, 3), leaf_desc(new_table, 3, 3'b110, 0));
+      expected = model.translate(v.vmid, c.asid, va);
+      void'(inv_s2(v.vmid, table_ipa));
+      token = sync();
+
+      // The aborted walk restarts only once its read is answered, so release the reads after the SYNC or 600 cycles.
+      n_wait = 0;
+      while (!sync_done_cycle.exists(token) && n_wait < 600) begin
+        @(posedge clk_core);
+        n_wait++;
+      end
+      release_all();
+      wait_sync(token, 4000, name);
+      wait_answer(serial, 4000, name);
+      if (answers.exists(serial) && answers[serial] != expected)
+        fail($sformatf("%s: walk %0d answered %s through the old table, expected %s from the restarted walk", name, id,
+                       answer_text(answers[serial]), answer_text(expected)));
+      wait_idle(4000, name);
+      case_result($sformatf("%s, walk %0d", name, id), e);
+    end
+  endtask
+
   task automatic test_inv_s2();
     vm_env     a;
     vm_env     d;
@@ -2040,6 +2170,7 @@ module iotlb_tb;
       case_result($sformatf("case_unknown_size, walk held on its stage-2 level %0d read", held_level), e);
     end
 
+    table_move(a, a1);
     walk_records(a, a1);
   endtask
 
@@ -2345,6 +2476,92 @@ module iotlb_tb;
         void'(request(pool[k].vmid, pool[k].asid, pool[k].va));
       wait_idle(6000, "syncs racing walks check");
       case_result("SYNCs racing walks, fills and table changes", e);
+    end
+
+    // a walk answer that waits for a response slot when an invalidation aborts its walk
+    begin
+      string     name;
+      bit [47:0] va_first;
+      bit [47:0] va_late;
+      bit [47:0] leaf_first;
+      bit [47:0] leaf_late;
+      bit [47:0] s1_late;
+      bit [47:0] ipa;
+      bit [23:0] token;
+      longint    serial;
+      longint    sync_edge;
+      int        prior;
+      int        released;
+      e = errors;
+      name = "case_answer_withdrawn";
+      va_first = 48'h0000_3A00_0000;
+      va_late = 48'h0000_3A00_1000;
+      fab_delay_max = 12;
+      ipa = map_page(a1, va_first, 3'b111, 3'b111, 0);
+      leaf_first = s2_desc(a, ipa, 3);
+      ipa = map_page(a1, va_late, 3'b111, 3'b111, 0);
+      leaf_late = s2_desc(a, ipa, 3);
+      s1_late = s1_desc(a1, va_late, 3);
+      track(a1, va_late);
+
+      // warm the hits, then hold both walks on their last reads
+      for (int k = 0; k < 10; k++)
+        void'(request(stream[k].vmid, stream[k].asid, stream[k].va));
+      wait_idle(4000, name);
+      prior = reads_at(leaf_first);
+      hold(leaf_first);
+      void'(ask(a1, va_first));
+      wait_read(leaf_first, prior, 2000, name);
+      prior = reads_at(leaf_late);
+      hold(leaf_late);
+      serial = ask(a1, va_late);
+      wait_read(leaf_late, prior, 2000, name);
+
+      // fill the response queue with hits and the first answer, so that the late answer waits for a slot
+      rsp_budget = 0;
+      for (int k = 0; k < 10; k++)
+        void'(request(stream[k].vmid, stream[k].asid, stream[k].va));
+      wait_core(60);
+      prior = answers_at(leaf_first);
+      release_hold(leaf_first);
+      wait_fab_answer(leaf_first, prior, 2000, name);
+      wait_core(200);
+      prior = answers_at(leaf_late);
+      release_hold(leaf_late);
+      wait_fab_answer(leaf_late, prior, 2000, name);
+      wait_core(200);
+
+      // change the late page, invalidate it and sync
+      ipa = model.alloc_ipa(3);
+      map_s2(a, ipa, 3, model.random_pa(3), 3'b111);
+      set_desc(s1_late, leaf_desc(ipa, 3, 3'b101, 0));
+      void'(inv_s1(a.vmid, a1.asid, 1'b0, 1'b0, va_late));
+      token = sync();
+      wait_core(400);
+
+      // let the responses out one at a time until the SYNC completes
+      released = 0;
+      while (!sync_done_cycle.exists(token) && released < 40) begin
+        int n;
+        rsp_budget = 1;
+        n = 0;
+        while (rsp_budget > 0 && n < 200) begin
+          @(posedge clk_core);
+          n++;
+        end
+        released++;
+        wait_core(16);
+      end
+      rsp_budget = -1;
+      wait_sync(token, 2000, name);
+      wait_answer(serial, 4000, name);
+      wait_idle(4000, name);
+      sync_edge = sync_done_cycle.exists(token) ? sync_done_cycle[token] : -1;
+      $display("PHASE %s: SYNC completed after %0d responses at cycle %0d, the late page answered at cycle %0d", name,
+               released, sync_edge, answered_at.exists(serial) ? answered_at[serial] : -1);
+      if (answered_at.exists(serial) && answered_at[serial] <= sync_edge)
+        $display("NOTE %s: the late page was answered before the SYNC completed, so its answer was never held", name);
+      case_result($sformatf("%s, the answer of a walk aborted while it waits for a response slot", name), e);
     end
   endtask
 
