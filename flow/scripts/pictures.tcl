@@ -10,5 +10,5 @@ save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/
 
 # Draw the clock nets alone
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Instances/StdCells false} \
+  -display_option {Nets/Signal false} \
   $reports/6_final_clock.png
