@@ -448,7 +448,7 @@ Outline
 ~~~~~~~
 
 The core is a 3:2 rectangle with its long side east-west, at a starting utilisation of 50%. The RTL is frozen
-at commit 41d87a5, and the outline below is fixed from the synthesised netlist of that commit. Any later RTL
+at commit dc2a28c, and the outline below is fixed from the synthesised netlist of that commit. Any later RTL
 change needs a reason from a report, a review finding or a failing test, and a change of outline needs the same.
 
 .. list-table:: Outline at RTL freeze
@@ -457,23 +457,23 @@ change needs a reason from a report, a review finding or a failing test, and a c
 
    * - Item
      - Value
-   * - Cell area with scan flops (14,220 flops as SDFHx1)
-     - 10,970.9 um2
+   * - Cell area with scan flops (14,232 flops as SDFHx1)
+     - 10,973.7 um2
    * - Macro area
      - 14,348.0 um2
-   * - Core area at 50%, (10,970.9 + 14,348.0) / 0.5
-     - 50,637.8 um2
+   * - Core area at 50%, (10,973.7 + 14,348.0) / 0.5
+     - 50,643.4 um2
    * - Core, width snapped to 0.432 um and height to 2.16 um
-     - 275.616 x 185.760 um (51,198.4 um2)
+     - 276.048 x 185.760 um (51,278.7 um2)
    * - Core margin on each side
      - 2.16 um
    * - Die (width x height)
-     - 279.936 x 190.080 um
+     - 280.368 x 190.080 um
    * - Die area (die_area_um2)
-     - 53,210.2 um2
+     - 53,292.3 um2
 
-The snapping leaves a starting utilisation of 49.5% (25,318.9 um2 of 51,198.4 um2). The estimate that sized the plan (about 50,000
-cells, 44,696 um2 of core) was short because the synthesised netlist has 71,790 cells and 14,220 flops at
+The snapping leaves a starting utilisation of 49.4% (25,321.7 um2 of 51,278.7 um2). The estimate that sized the plan (about 50,000
+cells, 44,696 um2 of core) was short because the synthesised netlist has 71,757 cells and 14,232 flops at
 ``WALKS`` = 6.
 
 Macro placement

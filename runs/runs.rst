@@ -75,3 +75,25 @@ did not reach.
      - -
      - not read
      - `r04 <r04_rerun.rst>`_
+   * - r05
+     - r04's tree
+     - global route (stopped in hold repair)
+     - -53.1 ps (before repair)
+     - +235.4 ps
+     - -115
+     - -29.0 ps (stalled)
+     - 0
+     - -
+     - not read
+     - `r05 and r06 <r06_first_full_pass.rst>`_
+   * - r06
+     - r04's placement, flow of de7809c, sign-off of d4969de
+     - sign-off
+     - -90.7 ps
+     - +250.9 ps
+     - -229
+     - -62.5 ps
+     - 0
+     - 0
+     - 26,971
+     - `r05 and r06 <r06_first_full_pass.rst>`_

@@ -7,47 +7,50 @@ on its own clock. Configuration, invalidations and syncs arrive as packets on a 
 hardened level, top module `iotlb`, on the ASAP7 kit with the routing stack cut to M1 to M7, at 900 MHz on
 `clk_core` and 750 MHz on `clk_fab`, with ten SRAM macros (eight fakeram_256x128 and two fakeram7_64x256).
 
-![Placed block, run r01](runs/pictures/readme_layout.png)
+![Routed block, run r06](runs/pictures/r06_final.png)
 
-The block is **not signed off**. It has been taken through the clock tree and global routing (runs r02 and r03);
-detailed routing crashed in track assignment because the pad layer sat directly on M7, which the stack script now
-removes. A full rerun (r04) from synthesis on commit 41d87a5 is under way; no routed database, GDS or full sign-off
-run exists yet.
+The block is **not signed off**. It has been taken through every stage to a routed GDS, hand-off views and a
+whole `signoff run` in both modes at SS, TT and FF (run r06). That run misses setup and hold, the clock checks
+and the slew limit, all of which come from the clock tree and the lack of an ECO after routing. The RTL is frozen
+at commit dc2a28c, whose die outline is 280.368 x 190.080 um (53,292.3 um2).
 
 ## Targets against results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Hit throughput | 900 M translations/s | hits_per_cycle 1.0, so 900 M/s | `signoff` bench |
-| Hit latency | at most 4 cycles | 4 cycles | `signoff` bench |
-| Bench | every run passes | 12 of 12 runs | `signoff` bench |
-| Coverage | 90% of lines and branches | pass (3 of 3 items) | `signoff` coverage, commit b8aa131 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff` mutants, commit b8aa131 |
-| `clk_core` setup at SS | met | +60.8 ps placed (ideal clocks, r02); -43.3 ps after global routing (r03) | runs r02, r03 |
-| `clk_fab` setup at SS | met | +313.6 ps placed (r02); +234.1 ps after global routing (r03) | runs r02, r03 |
-| Hold at FF | met | +2.1 ps after the tree; -12.7 ps after global routing (189 endpoints) | run r03 |
-| `clk_core` insertion delay | at most 350 ps | 339.2 ps at SS with placement parasitics (r02's tree: 490.0 ps) | run r03, `scripts/check_clock.tcl` on the tree |
-| `clk_core` skew | at most 80 ps | 62.1 ps at SS with placement parasitics (r02's tree: 142.8 ps) | run r03, `scripts/check_clock.tcl` on the tree |
-| SLVT share | at most 28% | 3.2% after the reworked tree (2,551 of 80,123 cells) | run r03, `scripts/check_slvt.tcl` |
-| Static IR drop per rail | at most 3% (21 mV) | 13.72 mV VDD, 12.36 mV VSS (estimate at placement) | run r02 |
-| Grid track use on M6 and M7 | at most 30% each | M6 16.3%, M7 29.6% | run r02 after global routing, `scripts/check_grid_tracks.tcl` |
-| No shape on M8, M9, V7, V8, V9 | none | not measured (no GDS yet) | |
-| Cells | about 50,000 planned; at most 150,000 | 71,790 after synthesis at `WALKS` = 6 | `signoff` size, commit 2dc94d7 |
+| Hit throughput | 900 M translations/s | hits_per_cycle 1.0, so 900.09 M/s | `signoff` bench and goals, r06 |
+| Hit latency | at most 4 cycles | 4 cycles | `signoff` bench, r06 |
+| Bench | every run passes | 12 of 12 runs (16 of 16 items) | `signoff` bench, r06; commit d4887a9 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | `signoff` coverage, commit d4887a9 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff` mutants, commit d4887a9 |
+| `clk_core` setup at SS | met | -90.7 ps, 5 endpoints | `signoff` slack, r06 |
+| `clk_fab` setup at SS | met | +250.9 ps | `signoff` slack, r06 |
+| Hold at SS, TT and FF | met | -28.5, -48.3 and -62.5 ps (800 endpoints at FF) | `signoff` slack, r06 |
+| `clk_core` insertion delay | at most 350 ps | 426.6 ps at SS | `scripts/check_clock.tcl`, r06 |
+| `clk_core` skew | at most 80 ps | 165.0 ps at SS | `scripts/check_clock.tcl`, r06 |
+| Slew | 320 ps on data, 60 ps on clock pins | 349 pins over at SS (worst 695.5 ps); 9 clock pins at 74.8 ps | `signoff` electrical and clocks, r06 |
+| SLVT share | at most 28% | 3.7% (2,890 of 78,624 cells) | `scripts/check_slvt.tcl`, r06 |
+| Static IR drop per rail | at most 3% | 1.30% VDD (9.11 mV), 1.24% VSS, at 47.1 mW | `signoff` power and ir, r06 |
+| Grid track use on M6 and M7 | at most 30% each | M6 16.3%, M7 29.6% | `scripts/check_grid_tracks.tcl`, r06 |
+| No shape on M8, M9, V7, V8, V9 | none | none | `scripts/check_gds_layers.py`, r06 |
+| DRC and LVS | clean | clean | `signoff` drc and lvs, r06 |
+| Cells | about 50,000 planned; at most 150,000 | 71,757 after synthesis at `WALKS` = 6 | `signoff` size, commit dc2a28c |
 
-The IR figure is an estimate at placement with an assumed activity of 20% and the macros at their Liberty power.
-fakeram's Liberty has a typical view only, so every figure that rests on it is an estimate too.
+Figures marked r06 come from the run recorded in `runs/r06_first_full_pass.rst`, on the RTL before the freeze.
+fakeram's Liberty has a typical view only, so the macro timing at SS and FF rests on it too.
 
 ## What is closed and what is open
 
-Closed: the specification and interface chapters, the design review table (R1 to R23), the Murphi models of the
-message protocol and of the lookup, fill and sweep pipeline, the full-size RTL, the testbench with its reference
-model, mutants in CI, the constraints by mode, synthesis, floorplan, power grid, scan insertion and stitching,
-placement, the scan-shift simulation through all nine chains, and the four-state reset simulation of the RTL.
+Closed: the specification and interface chapters, the design review table, the Murphi models, the full-size RTL
+(frozen at dc2a28c), the testbench with its reference model, mutants and coverage in CI, the constraints by mode,
+synthesis, floorplan, power grid, scan insertion and stitching, the clock tree, global and detailed routing with
+no overflow and no violation, fill, GDS, hand-off views (LEF, Liberty at SS, TT and FF each from a session of its
+own, SPEF, netlist, SDC), and a whole sign-off run in both modes at every corner. DRC, LVS, power and static drop
+pass, as do the scan-shift simulation of the final netlist and the four-state reset simulation of the RTL.
 
-Open, each listed in `signoff/pending`: setup and hold after global routing (-43.3 ps and -12.7 ps in r03);
-detailed routing (track assignment crashed with signal 11 on r02, cause found and removed, rerun under way); GDS,
-hand-off views and a full `signoff run` in both modes at every corner; the four-state reset simulation of the
-netlist, which fails on X pessimism through registers without a reset. The RTL is not frozen yet.
+Open, each listed in `signoff/pending` with its figure: setup and hold (`slack`), the clock arrival and slew
+checks (`clocks`), slew and capacitance (`electrical`), and the tree's insertion and skew, which met on placement
+parasitics and not on the routed block (`clock_tree`). No ECO after routing has been written yet.
 
 The project's own checks stand where `signoff` measures nothing: `scripts/check_clock.tcl` (insertion and skew),
 `scripts/check_slvt.tcl`, `scripts/check_grid_tracks.tcl`, `scripts/check_gds_layers.py`,
@@ -83,7 +86,10 @@ rebuilt from the committed files, and a stage is redone only when the content of
 | `make synth`, `make place`, `make ir` | Synthesis, floorplan to placement, and the IR estimate at placement |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree, global and detailed routing, fill and GDS |
-| `make scan-sim`, `make reset-sim` | Scan-shift simulation of every chain, four-state reset simulation of the RTL |
+| `make views` | LEF abstract, Liberty and SPEF at SS, TT and FF, netlist and SDC, in `build/iotlb/views` |
+| `make signoff` | Every stage from synthesis to the views, the whole `signoff run`, then the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make pictures` | Pictures of the final layout for the run records |
+| `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | Scan-shift simulation of every chain, four-state reset simulation of the RTL and of the final netlist |
 | `make model` | The Murphi models (needs Debian's `rumur`; not run in CI) |
 
 Set `NUM_CORES` to pin the thread count; results repeat at a fixed count.
