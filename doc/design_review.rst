@@ -1,11 +1,11 @@
 IOTLB design review
 ===================
 
-The plan was reviewed by readers who had no part in it and who had only the requirements and the plan. They worked
-concrete cases through it step by step, in ordinary operation, at limits, errors and mode changes, and against the
-budgets, and recomputed its budgets. Every fault below was shown with a failing case, and the plan was then fixed.
-A second reading of the fixed plan found R18 to R23, and each of those fixes is now part of the plan. Later work
-that changes the architecture is reviewed in the same way.
+The plan was reviewed against the requirements and the plan alone. Concrete cases were worked through it step by
+step, in ordinary operation, at limits, errors and mode changes, and its budgets were recomputed. Every fault below
+was shown with a failing case, and the plan was then fixed. A second reading of the fixed plan found R18 to R23,
+and each of those fixes is now part of the plan. Later work that changes the architecture is reviewed in the same
+way.
 
 Serious findings break function, sign-off or a target. Minor ones cost performance or were errors in the plan's
 text. Cover names a run of the bench (``+test=``), a case within it, a Murphi model or a flow run. The status is
@@ -121,7 +121,7 @@ updated from the runs as they are done.
      - M7 and M5 share 17 mV, denser M5 straps run over the macro columns and the logic, and the grid is sized from
        the first measured power.
      - IR estimate at placement fed only at the M7 strap ends, then the sign-off ir check
-     - Estimate passes at placement (r02: 13.72 mV); sign-off ir not run
+     - Passes: sign-off ir reads 9.11 mV on VDD and 8.66 mV on VSS at 47.1 mW (r06, 1.30%)
 
    * - R13
      - A hand-built trunk with CTS below its taps leaves gated branches unbalanced, and SRAMs on a tree of their
@@ -130,14 +130,15 @@ updated from the runs as they are done.
      - CTS builds the tree from the pin. The SRAM clock pins are detached before CTS and hung on the register tree
        afterwards. Clock gates serve groups of at least 8 flops.
      - Project insertion and skew script on every clock-tree run
-     - Passes on the tree with placement parasitics (r03: 62.1 ps); not on a routed tree
+     - Fails on the routed tree: 165.0 ps of skew at SS (r06), against 62.1 ps on placement parasitics (r03).
+       The gated branches arrive up to 150 ps after the register tree
 
    * - R14
      - The insertion split added to exactly 350 ps, which the 5% late derate of sign-off makes 367.5 ps.
      - Serious
      - 330 ps planned, split by path length and measured with the sign-off derates.
      - Project insertion and skew script on every clock-tree run
-     - Passes on the tree with placement parasitics (r03: 339.2 ps); not on a routed tree
+     - Fails on the routed tree: 426.6 ps at SS (r06), against 339.2 ps on placement parasitics (r03)
 
    * - R15
      - The plan described ``cells`` as a ceiling, but the size check multiplies it by 1.5.
@@ -160,7 +161,8 @@ updated from the runs as they are done.
      - Minor
      - No ``macro_mw`` in the locked limits. The project adds only a shortfall that the power report shows.
      - First full sign-off power report
-     - Not run (no routed netlist)
+     - No shortfall: each 256x128 macro counts 2.56 to 2.57 mW and each 64x256 macro 2.55 mW (r06), so no
+       ``macro_mw`` is added
 
    * - R18
      - A stage-1 invalidation missed the 4 KiB pieces of a 2 MiB or 1 GiB guest page that stage 2 maps with 4 KiB
