@@ -3,8 +3,8 @@ IOTLB integration notes
 
 The IOTLB is a hardened block that translates the DMA addresses of one cluster. The chip places eight of them, one
 beside each DMA cluster, and each is independent of the others. The block is a 3:2 rectangle with its long side
-east-west, about 259 x 173 um (estimate). The outline is fixed at RTL freeze from the first synthesis, and the LEF
-abstract handed over then is the one to plan with.
+east-west, 280.368 x 190.080 um (53,292.3 um2), fixed at RTL freeze (commit dc2a28c). Plan with that outline and
+the LEF abstract of the routed block.
 
 Outline and pins
 ----------------
@@ -98,7 +98,8 @@ stitched layout, which the run records give.
 Hand-off views
 --------------
 
-The Makefile builds the views below from the routed database.
+``make views`` builds the views below from the routed database into ``build/iotlb/views``, and ``make gds`` the
+GDS as ``build/iotlb/6_final.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +121,9 @@ The Makefile builds the views below from the routed database.
      - Constraints of the ``func`` and ``shift`` modes
 
 Each corner's Liberty is written in its own tool session with only that corner loaded, so that every file holds the
-arcs of its own corner.
+arcs of its own corner. The timing models are written from the ``func`` constraints without the port driving
+cell, which would otherwise add its delay to every arc. The kit has one set of extraction rules, so the SPEF of
+every corner comes from the same rules.
 
 The stack set-up script, which removes M8, M9 and their vias from the kit's technology and RC data at build time,
 is handed over with the views, together with the note on grid track use on M6 and M7.
