@@ -97,3 +97,14 @@ did not reach.
      - 0
      - 26,971
      - `r05 and r06 <r06_first_full_pass.rst>`_
+   * - r07
+     - dc2a28c (frozen RTL), flow of 90e2bf0
+     - sign-off
+     - -153.0 ps
+     - +228.2 ps
+     - -3,393
+     - -9.3 ps
+     - 0
+     - 0
+     - 26,997
+     - `r07 <r07_frozen_rtl.rst>`_
