@@ -62,6 +62,11 @@ routed block has 807,731 um of wire and 1,106,056 vias, and the design area afte
 .. image:: pictures/r07_final_clock.png
    :width: 640
 
+.. image:: pictures/r07_grt_congestion.png
+   :width: 640
+
+The second picture shows the clock nets alone, and the third the congestion after global routing.
+
 Sign-off
 --------
 
