@@ -34,17 +34,20 @@ ECO_ENV := ECO_INPUT=$(ECO_INPUT) ECO_MOVES=$(ECO_MOVES) ECO_CORNERS='$(ECO_CORN
 eco: $(BUILD)/5_2_eco.odb
 
 $(eval $(call stamp,$(BUILD)/stamps/eco.sha,\
-  $(ECO_INPUT) $(PNR_SDC) $(PNR_RC_TCL) $(RCX_RULES) $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_SCRIPTS)/extract.tcl $(PNR_COMMON),$(ECO_SETTINGS)))
+  $(ECO_INPUT) $(PNR_SDC) $(PNR_RC_TCL) $(RCX_RULES) $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_SCRIPTS)/eco_common.tcl \
+  $(ROUTE_SCRIPTS)/eco_swap.tcl $(ROUTE_SCRIPTS)/extract.tcl $(PNR_COMMON),$(ECO_SETTINGS)))
 $(BUILD)/stamps/eco.sha: $(ECO_INPUT)
 
 # Repair, legalise and reroute the routed block
+# With ECO_MOVES=vt_swap, eco.tcl only lists its threshold swaps, and eco_swap.tcl applies them
+# to a fresh read of the routed block in a second session (eco_swap.log).
 # The script exits with 3 after a DRT-1231, having listed the pin, and is run again up to
 # ECO_ROUTE_ATTEMPTS times. The list starts empty at each run of the stage, so that a list
 # left by an earlier run cannot change the result. It stops non-zero on any other error or when the route leaves
 # violations.
 $(BUILD)/5_2_eco.odb: $(BUILD)/stamps/eco.sha
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	@rm -f $(BUILD)/5_2_eco.odb $(BUILD)/reports/5_2_eco_no_access.txt
+	@rm -f $(BUILD)/5_2_eco.odb $(BUILD)/reports/5_2_eco_no_access.txt $(BUILD)/reports/5_2_eco_swaps.txt
 	@echo "eco: extraction of $(ECO_INPUT), log $(BUILD)/logs/5_2_eco_extract.log"
 	@rm -f $(BUILD)/5_route.spef
 	@env EXTRACT_DB=$(ECO_INPUT) EXTRACT_SPEF=$(BUILD)/5_route.spef $(ROUTE_OPENROAD) $(ROUTE_SCRIPTS)/extract.tcl \
@@ -59,6 +62,13 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/stamps/eco.sha
 	  echo "eco: attempt $$attempt stopped on a pin without access, running again"; \
 	done; \
 	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/logs/5_2_eco.log; exit 1; fi
+	@if [ "$(ECO_MOVES)" = vt_swap ]; then \
+	  echo "eco: threshold swaps applied in their own session, log $(BUILD)/logs/5_2_eco_swap.log"; \
+	  env $(ECO_ENV) $(ROUTE_OPENROAD) $(ROUTE_SCRIPTS)/eco_swap.tcl > $(BUILD)/logs/5_2_eco_swap.log 2>&1 || \
+	    { tail -20 $(BUILD)/logs/5_2_eco_swap.log; exit 1; }; \
+	  if grep -E '^\[ERROR' $(BUILD)/logs/5_2_eco_swap.log; then \
+	    mv -f $(BUILD)/5_2_eco.odb $(BUILD)/5_2_eco.odb.failed; exit 1; fi; \
+	fi
 	@if grep -E '^\[ERROR' $(BUILD)/logs/5_2_eco.log; then \
 	  mv -f $(BUILD)/5_2_eco.odb $(BUILD)/5_2_eco.odb.failed; exit 1; fi
 	@cat $(BUILD)/reports/5_2_eco.rpt

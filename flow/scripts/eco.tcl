@@ -15,9 +15,9 @@ source $::env(SCRIPTS_DIR)/settings.tcl
 
 # ECO_MOVES=all repairs slew, capacitance, setup and hold with every move, and reroutes what
 # changed. ECO_MOVES=vt_swap repairs setup by threshold swaps alone: a swapped cell keeps its
-# size, pins and place, so no wire changes, and neither global nor detailed routing runs. It
-# serves where the ECO's detailed route does not converge (r09), and leaves slew and hold as
-# they are.
+# size, pins and place, so no wire changes. This session then only lists the swaps, and
+# eco_swap.tcl applies them to the routed block in a session of its own, with no global or
+# detailed routing. It leaves slew and hold as they are.
 set eco_moves $::env(ECO_MOVES)
 if {$eco_moves ni {all vt_swap}} {
   error "ECO_MOVES must be all or vt_swap, not $eco_moves"
@@ -37,93 +37,7 @@ set reports $::env(BUILD)/reports
 set summary $reports/5_2_eco.rpt
 file delete $summary
 
-# Report slack, slew and capacitance at every corner, into the log and the summary
-proc report_eco {stage} {
-  set lines {}
-  foreach corner $::corners {
-    foreach {delay check} {max Setup min Hold} {
-      set failing [find_timing_paths -scenes $corner -path_delay $delay \
-        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-      set total 0.0
-      foreach path $failing {
-        set total [expr {$total + [get_property $path slack]}]
-      }
-      set worst ""
-      foreach path [find_timing_paths -scenes $corner -path_delay $delay] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
-        }
-      }
-      if {$worst eq ""} {
-        lappend lines "$check at $corner, $stage: no paths"
-        continue
-      }
-      lappend lines [format "%s at %s, %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" \
-        $check $corner $stage $worst $total [llength $failing]]
-    }
-    foreach {kind label unit} {max_slew "Max slew" ps max_capacitance "Max capacitance" fF} {
-      sta::redirect_string_begin
-      report_check_types -$kind -scenes $corner -violators -max_count 1000000 -no_line_splits
-      set text [sta::redirect_string_end]
-      set count 0
-      set worst 0.0
-      foreach line [split $text \n] {
-        if {[regexp {^\S+\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> limit value]} {
-          incr count
-          set worst [expr {max($worst, $value)}]
-        }
-      }
-      lappend lines [format "%s at %s, %s: %d pins over the limit, worst %.1f %s" \
-        $label $corner $stage $count $worst $unit]
-    }
-  }
-  set stream [open $::summary a]
-  foreach line $lines {
-    puts $line
-    puts $stream $line
-  }
-  close $stream
-}
-
-# Describe a master by its size, pins and obstructions
-# A cell whose new master has the same description, such as a threshold swap, keeps its place and wires.
-set master_shapes [dict create]
-proc master_shape {master} {
-  set name [$master getName]
-  if {![dict exists $::master_shapes $name]} {
-    set shape [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend shape [$mterm getName] [[$box getTechLayer] getName] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }
-      }
-    }
-    # Implant layers (LVTN, SLVTN and the like) tell the threshold flavours apart and carry no
-    # wire, so only routing and cut obstructions count
-    foreach box [$master getObstructions] {
-      set layer [$box getTechLayer]
-      if {[$layer getType] ni {ROUTING CUT}} {
-        continue
-      }
-      lappend shape OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-    dict set ::master_shapes $name $shape
-  }
-  return [dict get $::master_shapes $name]
-}
-
-# Note every cell and every net's pins as routed
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]
-}
-proc cell_state {inst} {
-  list [master_shape [$inst getMaster]] [$inst getLocation] [$inst getOrient]
-}
+source $::env(SCRIPTS_DIR)/eco_common.tcl
 set routed_cells [dict create]
 set routed_masters [dict create]
 foreach inst [$block getInsts] {
@@ -171,9 +85,9 @@ report_eco "before the ECO"
 step_done "report before the ECO"
 
 # Route changed nets globally as they change
-# Ending the incremental global route takes the detailed wires off every net that a repair
-# marked, a threshold swap's nets too (r10: 118 nets of 51 swapped cells left open), so
-# vt_swap starts it, which repair_timing needs on a routed block, and never ends it.
+# repair_timing needs the incremental global route on a routed block. Inside it, a threshold swap's nets lose their
+# detailed wires too (r10: 118 nets of 51 swapped cells left open, r11), so vt_swap only
+# lists its swaps in this session.
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock M4-${max_routing_layer}
 set_global_routing_layer_adjustment ${min_routing_layer}-${max_routing_layer} $::env(GRT_ADJUSTMENT)
 global_route -start_incremental
@@ -214,18 +128,46 @@ if {$eco_moves eq "all"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -sequence vt_swap -skip_last_gasp -verbose
   step_done "repair_timing -setup, threshold swaps only"
+
+  # Write the swaps for a session of their own, and write no database here
+  # In this session the incremental global route takes the wires off the swapped cells'
+  # nets (r10: 118 nets of 51 cells), and repair_timing stops with signal 11 without it
+  # (r11). eco_swap.tcl applies the list to a fresh read of the routed block, where a swap
+  # that keeps the cell's size, pins and obstructions leaves every wire as it is.
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed_masters $name]} {
+      error "threshold swaps added the cell $name"
+    }
+    set master [[$inst getMaster] getName]
+    if {[dict get $routed_masters $name] eq $master} {
+      continue
+    }
+    if {[dict get $routed_cells $name] ne [cell_state $inst]} {
+      error "threshold swaps changed the size, pins or place of $name"
+    }
+    lappend swaps "$name $master"
+  }
+  set stream [open $reports/5_2_eco_swaps.txt w]
+  puts $stream [join $swaps \n]
+  close $stream
+  set line "Threshold swaps listed for the second session: [llength $swaps]"
+  puts $line
+  set stream [open $summary a]
+  puts $stream $line
+  close $stream
+  exit 0
 }
 
 # Give each load of a tie cell its own tie cell
 if {[llength $tie_nets]} {
   unset_dont_touch [get_nets $tie_nets]
 }
-if {$eco_moves eq "all"} {
-  foreach port $::env(ECO_TIE_PORTS) {
-    repair_tie_fanout -verbose $port
-  }
-  step_done "repair_tie_fanout"
+foreach port $::env(ECO_TIE_PORTS) {
+  repair_tie_fanout -verbose $port
 }
+step_done "repair_tie_fanout"
 
 # Legalise new and resized cells around the unchanged ones
 set held {}
@@ -327,9 +269,7 @@ step_done "find and unroute the touched nets"
 # Route the touched nets globally
 set congestion $reports/5_2_eco_congestion.rpt
 file delete $congestion
-if {$eco_moves eq "all"} {
-  global_route -end_incremental -congestion_report_file $congestion
-}
+global_route -end_incremental -congestion_report_file $congestion
 step_done "end the incremental global route"
 
 # Count the nets that lost their wires without being touched
@@ -340,10 +280,7 @@ foreach net $wired_nets {
     incr lost
   }
 }
-puts "Untouched nets that lost their wires: $lost"
-if {$eco_moves eq "vt_swap" && $lost} {
-  error "$lost nets lost their wires under threshold swaps alone"
-}
+puts "Untouched nets that lost their wires, routed again below: $lost"
 
 # Fill every gap before routing
 # Decap cells carry M1, so the router must see them, as in the first detailed route.
@@ -365,9 +302,6 @@ proc route_detail {} {
     -output_drc $::drc_report \
     -output_maze $::env(BUILD)/logs/5_2_eco_maze.log \
     -verbose 1
-}
-if {$eco_moves eq "vt_swap" && ([dict size $touched] || $unrouted)} {
-  error "threshold swaps alone changed [dict size $touched] nets; they must leave every wire as it is"
 }
 if {![dict size $touched] && !$unrouted} {
   puts "No net changed, so the routes stand"
