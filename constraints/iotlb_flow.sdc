@@ -32,12 +32,23 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 
+# Hold margin on the input ports
+# The sign-off modes time each corner in a run of its own and take, at each, the register
+# nearest that corner's mean arrival as the ports' reference. The flow loads three corners at
+# once, so at_mean_arrival picks one register for all of them, which can sit later than the
+# fast corner's mean: on r10 the flow read -2.1 ps of hold on u_fill.pointer_q[216][1] from
+# scan_in[1] at FF where sign-off read -12.7 ps. The flow therefore times input hold from
+# port_hold_margin before the reference, so that its repair covers the sign-off reference at
+# every corner. Only the flow reads this margin; the sign-off modes keep a minimum input
+# delay of 0.
+set port_hold_margin 15
+
 # clk_core: translation port (west)
 set core [at_mean_arrival clk_core]
 set west_inputs [get_ports -filter "direction == input" xlt_*]
 set west_outputs [get_ports -filter "direction == output" xlt_*]
 set_input_delay {*}$core -max 445 $west_inputs
-set_input_delay {*}$core -min 0 $west_inputs
+set_input_delay {*}$core -min -$port_hold_margin $west_inputs
 set_output_delay {*}$core -max 445 $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs
 
@@ -45,7 +56,7 @@ set_output_delay {*}$core -min 0 $west_outputs
 set south_inputs [get_ports -filter "direction == input" {cmd_* cpl_*}]
 set south_outputs [get_ports -filter "direction == output" {cmd_* cpl_*}]
 set_input_delay {*}$core -max 555 $south_inputs
-set_input_delay {*}$core -min 0 $south_inputs
+set_input_delay {*}$core -min -$port_hold_margin $south_inputs
 set_output_delay {*}$core -max 555 $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
 
@@ -54,7 +65,7 @@ set fab [at_mean_arrival clk_fab]
 set east_inputs [get_ports -filter "direction == input" walk_*]
 set east_outputs [get_ports -filter "direction == output" walk_*]
 set_input_delay {*}$fab -max 730 $east_inputs
-set_input_delay {*}$fab -min 0 $east_inputs
+set_input_delay {*}$fab -min -$port_hold_margin $east_inputs
 set_output_delay {*}$fab -max 730 $east_outputs
 set_output_delay {*}$fab -min 0 $east_outputs
 
@@ -64,11 +75,11 @@ set fab_budget [expr {ceil(0.40 * 1333)}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max $core_budget $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$core -min -$port_hold_margin $core_scan_in
 set_output_delay {*}$core -max $core_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$fab -max $fab_budget [get_ports {scan_in[8]}]
-set_input_delay {*}$fab -min 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$fab -min -$port_hold_margin [get_ports {scan_in[8]}]
 set_output_delay {*}$fab -max $fab_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$fab -min 0 [get_ports {scan_out[8]}]
 
