@@ -325,6 +325,15 @@ detailed_placement
 estimate_parasitics -placement
 report_timing_summary "after the tree, before repair"
 
+# Repair slew on the nets that the tree changed
+# Each gate clone hangs its ENA and SE pins on its gate's nets, which placement repaired for
+# one gate: on r10 those nets spanned up to 135 um, and 73 of the 163 pins over the slew limit
+# at SS were clone ENA and SE pins. The placement estimate reads their far-end slew low (the
+# worst, 487 ps routed, was under the limit on it), so the repair works to a margin.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup, then hold at both corners
 # Hold buffers are capped: uncapped, a trial run inserted 11,000 while the worst scan input
 # stayed at -67 ps, so what the cap leaves is judged and repaired after global routing.

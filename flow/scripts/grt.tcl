@@ -84,7 +84,8 @@ hold_clock_tree
 
 # Repair on the global routes
 global_route -start_incremental
-repair_design
+# Repair to a slew margin, since the routed clone enable nets read slower than their estimate (r10)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
 # Go on to the database and reports when the cap is reached (RSZ-0060), so the miss can be
 # examined. The error stays in the log, and make fails the stage on it.
