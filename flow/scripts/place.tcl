@@ -36,27 +36,22 @@ set reports $::env(BUILD)/reports
 estimate_parasitics -placement
 report_design_area
 
+# Report setup at the slow corner by clock
+# The summary of r09 and earlier parsed report_checks text, matched no line, and printed an
+# empty WNS; the paths are now read from the timer itself.
 proc report_clock_slack {clock} {
-  sta::redirect_string_begin
-  report_checks -path_group $clock -corner slow -path_delay max -format end \
-    -group_path_count 1000000 -endpoint_path_count 1
-  set paths [sta::redirect_string_end]
-  set worst ""
+  set paths [find_timing_paths -path_group [list $clock] -scenes slow -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
   set total 0.0
-  set endpoints 0
-  foreach line [split $paths "\n"] {
-    if {![regexp {\s(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)(\s+\(VIOLATED\))?\s*$} $line -> required actual slack]} {
-      continue
-    }
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-    }
-    incr endpoints
+  foreach path $paths {
+    set total [expr {$total + [get_property $path slack]}]
   }
-  puts [format "Setup at slow corner, %s: WNS %s ps, TNS %.1f ps, %d endpoints" $clock $worst $total $endpoints]
+  set worst_path [find_timing_paths -path_group [list $clock] -scenes slow -path_delay max]
+  if {![llength $worst_path]} {
+    error "no setup path in the group $clock"
+  }
+  puts [format "Setup at slow corner, %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $clock \
+    [get_property $worst_path slack] $total [llength $paths]]
 }
 report_clock_slack clk_core
 report_clock_slack clk_fab
