@@ -114,6 +114,28 @@ file delete $repaired_congestion
 global_route -end_incremental -congestion_report_file $repaired_congestion
 set overflow [report_overflow "after the second repair" $repaired_congestion]
 
+# Route the whole block globally once more
+# The incremental reroutes after repair left long detours on nets such as the clock-gate
+# clones' SE nets (512 ps of slew at SS on r12's global routes) and test_mode (750 ps),
+# where a fresh global route of the same database gave at most 328 ps. The detailed router
+# follows these guides, so they are made afresh.
+file delete $repaired_congestion
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $repaired_congestion
+set overflow [report_overflow "afresh after repair" $repaired_congestion]
+
+# Repair hold on the fresh routes, which moved the worst to -5.2 ps at FF (trial on r12's tree)
+estimate_parasitics -global_routing
+global_route -start_incremental
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
+  puts "Hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+file delete $repaired_congestion
+global_route -end_incremental -congestion_report_file $repaired_congestion
+set overflow [report_overflow "after the hold repair on the fresh routes" $repaired_congestion]
+
 # Picture the congestion
 save_image -width 1600 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
