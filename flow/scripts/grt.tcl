@@ -100,19 +100,25 @@ file delete $repaired_congestion
 global_route -end_incremental -congestion_report_file $repaired_congestion
 set overflow [report_overflow "after repair" $repaired_congestion]
 
+# Repair hold on the current global routes, legalise, reroute what changed and count the overflow
+# Reaching the buffer cap (RSZ-0060) is reported and the stage goes on; the error stays in the log.
+proc repair_hold_rerouted {stage congestion} {
+  global_route -start_incremental
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
+    puts "Hold repair stopped: $message"
+  }
+  detailed_placement
+  check_placement -verbose
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+  return [report_overflow $stage $congestion]
+}
+
 # Repair hold once more on the rerouted nets
 estimate_parasitics -global_routing
 report_timing_summary "after global route and the first repair"
-global_route -start_incremental
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
-  puts "Hold repair stopped: $message"
-}
-detailed_placement
-check_placement -verbose
-file delete $repaired_congestion
-global_route -end_incremental -congestion_report_file $repaired_congestion
-set overflow [report_overflow "after the second repair" $repaired_congestion]
+set overflow [repair_hold_rerouted "after the second repair" $repaired_congestion]
 
 # Route the whole block globally once more
 # The incremental reroutes after repair left long detours on nets such as the clock-gate
@@ -125,16 +131,7 @@ set overflow [report_overflow "afresh after repair" $repaired_congestion]
 
 # Repair hold on the fresh routes, which moved the worst to -5.2 ps at FF (trial on r12's tree)
 estimate_parasitics -global_routing
-global_route -start_incremental
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
-  puts "Hold repair stopped: $message"
-}
-detailed_placement
-check_placement -verbose
-file delete $repaired_congestion
-global_route -end_incremental -congestion_report_file $repaired_congestion
-set overflow [report_overflow "after the hold repair on the fresh routes" $repaired_congestion]
+set overflow [repair_hold_rerouted "after the hold repair on the fresh routes" $repaired_congestion]
 
 # Picture the congestion
 save_image -width 1600 \
