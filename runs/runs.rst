@@ -152,3 +152,47 @@ did not reach.
      - -
      - -
      - `r11 <r09_own_tree.rst>`_
+   * - r12
+     - 54cb69e, every stage from an empty build folder
+     - sign-off
+     - met (sign-off)
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - clean (drc, lvs, routing)
+     - 26,416
+     - `r12 <r12_port_hold_swaps.rst>`_
+   * - r13
+     - r10's routed block, ECO of 95ddf26
+     - lvs, routing and parasitics only
+     - +3.2 ps (routed SPEF, after the swaps)
+     - -
+     - 0
+     - -2.1 ps (flow)
+     - 0
+     - lvs and routing clean
+     - 26,356
+     - `r13 <r12_port_hold_swaps.rst>`_
+   * - r14
+     - r10's routed block, ECO_MOVES=all
+     - ECO, stopped on DRT-1231
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r14 <r12_port_hold_swaps.rst>`_
+   * - r15
+     - r12's clock tree, global route of 9e992bd
+     - global route
+     - +6.9 ps
+     - +236.8 ps
+     - 0
+     - +3.6 ps
+     - 0
+     - -
+     - 26,416
+     - `r15 <r12_port_hold_swaps.rst>`_

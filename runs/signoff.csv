@@ -1,18 +1,18 @@
 name,figure,value
-iotlb,bench_cycles,23782
+iotlb,bench_cycles,23991
 iotlb,bench_hit_latency_max,4
 iotlb,bench_hits_per_cycle,1
-iotlb,cell_area_um2,12389.7
+iotlb,cell_area_um2,11808.3
 iotlb,core_area_um2,51278.7
 iotlb,die_area_um2,53292.3
-iotlb,excepted_endpoints,5950
+iotlb,excepted_endpoints,6278
 iotlb,exceptions,20
 iotlb,hit_mtps,900.09
-iotlb,hold_slack_ns,-0.009331
+iotlb,hold_slack_ns,0.001165
 iotlb,max_delays_ns,12.444
 iotlb,period_ns,1.111
-iotlb,power_mw,46.734
-iotlb,setup_slack_ns,-0.153024
-iotlb,synth_cells,71747
-iotlb,timed_endpoints,61766
-iotlb,wire_length_um,807731
+iotlb,power_mw,42.8768
+iotlb,setup_slack_ns,0.004331
+iotlb,synth_cells,71463
+iotlb,timed_endpoints,62678
+iotlb,wire_length_um,777969
