@@ -218,9 +218,8 @@ updated from the runs as they are done.
        to zero at the macro's ``wdata`` pins.
      - Bench (walk cache fills in every run), synthesis flop count
      - Bench passes on the changed RTL, and synthesis leaves no walk cache flop on the tie net. Placement gives
-       each constant load its own tie cell (107 TIELO in r09). The worst slew misses of r10 are on clock-gate
-       enable pins, not on tie nets (``signoff`` electrical, r10); whether any tie net is among the other
-       misses was not read
+       each constant load its own tie cell (107 TIELO in r09). The 25 slew misses at SS of r12 are on
+       clock-gate SE pins and test_mode's loads, none on a tie net (``signoff`` electrical, r12)
 
    * - R25
      - In r07 the invalidation compare ran from the broadcast register through the walks' compare into the match
@@ -231,7 +230,7 @@ updated from the runs as they are done.
        three cycles instead of two and decodes its sets from its own copy of the kind and page.
      - ``+test=sync_race`` (R3), ``+test=inv_s2`` (R9), Murphi pipeline model
      - Bench and pipeline model pass on the changed RTL. Setup met at SS on the routed block (``signoff``
-       slack, r10)
+       slack, r10 and r12)
 
    * - R26
      - In r07, 108 endpoints of the sweep's stage-1 clear mask failed setup from the sweep's group word (-53.6 ps).
@@ -241,7 +240,7 @@ updated from the runs as they are done.
      - The mark reaches the sweep through a register. The fill is pending from the cycle after its mark, and the
        mask is written to the bitmap at least three cycles after the mark.
      - ``+test=sync_race`` (``case_fill_pending_sweep``), ``+test=inv_s2``
-     - Bench passes on the changed RTL. Setup met at SS on the routed block (``signoff`` slack, r10)
+     - Bench passes on the changed RTL. Setup met at SS on the routed block (``signoff`` slack, r10 and r12)
 
    * - R27
      - In r07 the path from a walk's state through the leaf arbiter into the leaf fill's row register failed setup
@@ -249,7 +248,7 @@ updated from the runs as they are done.
      - Serious
      - Each walk's leaf request is a flop, set and cleared with the state.
      - Every bench run that fills the leaf cache
-     - Bench passes on the changed RTL. Setup met at SS on the routed block (``signoff`` slack, r10)
+     - Bench passes on the changed RTL. Setup met at SS on the routed block (``signoff`` slack, r10 and r12)
 
    * - R28
      - In r07 the answer register of the miss queue failed setup by 38.0 ps from the registered pick, which was
@@ -257,4 +256,4 @@ updated from the runs as they are done.
      - Serious
      - The pick is also registered as a one-hot walk select, and the answer takes an AND-OR of the walk results.
      - ``+test=miss``, ``+test=sync_race`` (``case_answer_withdrawn``)
-     - Bench passes on the changed RTL. Setup met at SS on the routed block (``signoff`` slack, r10)
+     - Bench passes on the changed RTL. Setup met at SS on the routed block (``signoff`` slack, r10 and r12)

@@ -4,9 +4,10 @@ Grid track use on M6 and M7
 The die has no M8 or M9, so the IOTLB takes its supply only at the ends of its M7 straps on the north and south
 edges, where the chip's grid meets them. M6 ties the M5 straps to M7, and both layers also carry the block's
 signals and clock wires. The specification allows the grid at most 30% of the tracks on each of the two layers.
-The figures below are measured on run r10 (commit f78bb3b), the latest whole sign-off run, which is not signed off. Its
-sign-off still reports hold misses at FF on a few input ports, slew on 162 pins at SS (the worst on clock-gate
-enable pins) and 118 nets open in the layout. Coordinates are in um from the southwest corner of the block placed
+The figures below are measured on run r10 (commit f78bb3b), which is not signed off. The latest whole sign-off
+run, r12 (commit 54cb69e, from an empty build folder, not signed off either), has the same grid and reads the same
+track use in ``make signoff``'s own checks (16.3% on M6, 29.6% on M7); the other tables were not measured again
+on r12. Coordinates are in um from the southwest corner of the block placed
 in R0.
 
 Straps and rails

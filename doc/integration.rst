@@ -6,10 +6,13 @@ beside each DMA cluster, and each is independent of the others. The block is a 3
 east-west, 280.368 x 190.080 um (53,292.3 um2), fixed at RTL freeze (commit dc2a28c). It uses M1 to M7 only and
 takes its supply at the ends of its M7 straps on the north and south edges.
 
-Figures marked r10 are measured on run r10 (commit f78bb3b), the latest whole sign-off run, which is not signed off. Hold
-at FF on a few input ports and slew on 162 pins at SS, the worst of them clock-gate enable pins, stay open. The
-sign-off of r10 also finds 118 nets open in the layout, whose parasitics are missing or partial in the
-SPEF, so the timing figures do not cover those nets in full. The SRAM macros have a typical Liberty view only,
+Figures marked r10 are measured on run r10 (commit f78bb3b), which is not signed off; its sign-off found 118
+nets open in the layout, so its timing figures do not cover those nets in full. The latest whole sign-off run is
+r12 (commit 54cb69e, from an empty build folder), also not signed off, whose layout is clean in lvs, routing and
+drc. The tables below were not measured again on r12. Where r12 differs: every timing item passes in both modes
+at SS, TT and FF (worst setup +4.3 ps at SS, worst hold +1.2 ps at FF, no input port among the worst), the
+``clk_core`` insertion at SS is 346.7 ps with 47.9 ps of skew, power is 42.9 mW with 1.06% static drop on VDD,
+and 25 pins at SS (22 clock-gate SE pins and test_mode's loads) still break the slew limit. The SRAM macros have a typical Liberty view only,
 which every corner loads, so figures that rest on the macros' timing or power are marked as estimates.
 Coordinates are in um from the southwest corner of the block in R0.
 

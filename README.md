@@ -7,41 +7,42 @@ on its own clock. Configuration, invalidations and syncs arrive as packets on a 
 hardened level, top module `iotlb`, on the ASAP7 kit with the routing stack cut to M1 to M7, at 900 MHz on
 `clk_core` and 750 MHz on `clk_fab`, with ten SRAM macros (eight fakeram_256x128 and two fakeram7_64x256).
 
-![Routed block, run r09](runs/pictures/r09_final.png)
+![Routed block, run r12](runs/pictures/r12_final.png)
 
 The block is **not signed off**, and release 1.0 has not been made. The RTL after freeze (commit dc74566) has
-been taken through every stage to a routed GDS, hand-off views and a whole `signoff run` in both modes at SS, TT
-and FF (run r10, commit f78bb3b, on the routed block of r09, whose stages up to detailed routing ran from an
-empty build folder at commit a3df549). r10 ends with SIGNOFF FAIL. Setup is met at SS in both modes, the clock
-tree meets its insertion and skew limits and its pins' slew passes sign-off, and 20 checks pass, DRC and mutants among
-them (levels, goals, faults and the record had not ended when this was written). Hold at FF and
-TT on a few input ports and the slew on clock-gate enable pins are open on the pending list, and lvs, parasitics
-and routing fail on 118 nets whose wires the post-route ECO lost (see below). The die outline set at RTL freeze is
-280.368 x 190.080 um (53,292.3 um2).
+been taken from an empty build folder through every stage to a routed GDS, hand-off views, a whole `signoff run`
+in both modes at SS, TT and FF, and the project's own checks (run r12, commit 54cb69e, a clean checkout beside
+the locked limits, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`). r12 ends with SIGNOFF FAIL: 25 checks
+pass, lvs, routing, parasitics and drc among them; every timing item passes in both modes at every corner, and
+the slack check failed only on its pending row, since removed. Electrical is open on 25 slew misses at SS on
+clock-gate SE pins and test_mode's loads, and the rtl check fails (see below); both are on the pending list.
+Every own check passes. The die outline set at RTL freeze is 280.368 x 190.080 um (53,292.3 um2).
 
 ## Targets against results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Hit throughput | 900 M translations/s | hits_per_cycle 1.0, so 900.09 M/s | `signoff` bench and goals, r07; bench passes in r10 |
-| Hit latency | at most 4 cycles | 4 cycles | `signoff` bench, r07; bench passes in r10 |
-| Bench | every run passes | 16 of 16 items | `signoff` bench, r10 |
-| Coverage | 90% of lines and branches | passes | `signoff` coverage, r10 |
-| `clk_core` and `clk_fab` setup at SS | met | met in func and shift | `signoff` slack, r10 |
-| Hold at SS, TT and FF | met | met at SS; -4.0 ps at TT (2 endpoints), -12.7 ps at FF (5 endpoints) | `signoff` slack, r10 |
-| `clk_core` insertion delay | at most 350 ps | 334.7 ps at SS | `scripts/check_clock.tcl` on r10's database and slow SPEF, run by hand; `make clock-levels`, r09 |
-| `clk_core` skew | at most 80 ps | 47.4 ps at SS | `scripts/check_clock.tcl`, r10, as above |
-| Clock pin slew | 60 ps | passes (the check failed only on its stale pending row, since removed) | `signoff` clocks, r10 |
-| Data slew and capacitance | 320 ps, 23.04 fF | 162 pins over at SS (worst 487.1 ps), one output at 23.19 fF at FF | `signoff` electrical, r10 |
-| Static IR drop per rail | at most 3% | 1.05% VDD (7.38 mV), 0.94% VSS, at 42.9 mW | `signoff` power and ir, r10 |
-| DRC | clean | clean | `signoff` drc, r10 |
-| LVS and routing | clean | 118 nets open | `signoff` lvs and routing, r10 |
-| Cells | about 50,000 planned; at most 100,000 | passes (71,458 cells after synthesis, commit dc74566) | `signoff` size, r10 |
+| Hit throughput | 900 M translations/s | hits_per_cycle 1.0, so 900.09 M/s | `signoff` bench and goals, r12 |
+| Hit latency | at most 4 cycles | 4 cycles | `signoff` bench, r12 |
+| Bench | every run passes | 16 of 16 items | `signoff` bench, r12 |
+| Coverage | 90% of lines and branches | passes | `signoff` coverage, r12 |
+| `clk_core` and `clk_fab` setup at SS | met | met in func and shift, worst +4.3 ps | `signoff` slack, r12 |
+| Hold at SS, TT and FF | met | met; worst +1.2 ps at FF, +6.4 ps at TT | `signoff` slack, r12 |
+| `clk_core` insertion delay | at most 350 ps | 346.7 ps at SS | `scripts/check_clock.tcl` in `make signoff`, r12 |
+| `clk_core` skew | at most 80 ps | 47.9 ps at SS | `scripts/check_clock.tcl`, r12 |
+| Clock pin slew | 60 ps | passes | `signoff` clocks, r12 |
+| Data slew and capacitance | 320 ps, 23.04 fF | 25 pins over at SS (worst 449.3 ps); capacitance passes | `signoff` electrical, r12 |
+| Final netlist against the RTL | matches | 2 outputs and 682 registers not matched | `signoff` rtl, r12 |
+| Static IR drop per rail | at most 3% | 1.06% VDD (7.4 mV), 0.95% VSS, at 42.9 mW | `signoff` power and ir, r12 |
+| DRC | clean | clean | `signoff` drc, r12 |
+| LVS and routing | clean | clean | `signoff` lvs and routing, r12 |
+| Cells | about 50,000 planned; at most 100,000 | passes (71,463 cells after synthesis) | `signoff` size, r12 |
 
 The run records are in `runs/`: r07 (`runs/r07_frozen_rtl.rst`) is the last full pass on the frozen RTL, r08
-(`runs/r08_clock_tree.rst`) the clock tree redesign on r07's placement, and r09 and r10
-(`runs/r09_own_tree.rst`) the full pass on the RTL after freeze with that tree. fakeram's Liberty has a typical
-view only, so the macro timing at SS and FF rests on it too.
+(`runs/r08_clock_tree.rst`) the clock tree redesign on r07's placement, r09 to r11 (`runs/r09_own_tree.rst`)
+the full pass on the RTL after freeze with that tree, and r12 to r15 (`runs/r12_port_hold_swaps.rst`) the run
+from an empty build folder with the port hold margin and the two-session threshold swaps, and the trials
+beside it. fakeram's Liberty has a typical view only, so the macro timing at SS and FF rests on it too.
 
 ## What is closed and what is open
 
@@ -50,19 +51,20 @@ at dc2a28c and changed after freeze at dc74566 for the routed timing and electri
 testbench with its reference model, mutants and coverage in CI, the constraints by mode, synthesis, floorplan
 with the frozen die outline, power grid, scan insertion and stitching, the project's own clock tree (gates at the
 centre of their registers, levels by location, trunk from the southwest pin, balanced on global routes), global
-and detailed routing with no overflow and no violation, fill, GDS, hand-off views, and a whole sign-off run in
-both modes at every corner.
+and detailed routing with no overflow and no violation, the post-route ECO by threshold swaps applied in a
+session of their own, fill, GDS, hand-off views, and a whole sign-off run in both modes at every corner with
+timing met.
 
 Open:
 
-- The post-route ECO. With buffers and rerouting (`ECO_MOVES=all`) its detailed route did not converge on r09.
-  With threshold swaps alone (`ECO_MOVES=vt_swap`, the default) it meets setup, but the session lost the
-  wires of the 118 nets of the 51 swapped cells (r10). The stage now stops when any untouched net loses its
-  wires (commit de05fbb), so on this block it stops; the swaps must be applied in a session of their own.
-  Until then lvs, parasitics and routing fail, and `FINAL_INPUT=build/iotlb/5_route.odb` takes the block as
-  detailed routing left it.
-- Hold at TT and FF on input ports, and slew on clock-gate enable pins (`signoff/pending`). Both need buffers,
-  so they wait for the ECO above, and the enable nets of the gate clones should be repaired in the tree stage.
+- Slew on clock-gate SE pins and test_mode's loads (`signoff/pending`). The global-route stage's incremental
+  reroutes after repair left those nets with long detours, which the detailed router follows. The stage now
+  routes the whole block afresh after its repairs (commit 9e992bd), which read them under the limit at global
+  route (r15); that has not yet been routed in detail and signed off.
+- The rtl check (`signoff/pending`): 129 registers of the RTL and 108 of the final netlist find no partner,
+  though the final netlist holds flops of the RTL's names; the cause has not been read.
+- The full ECO (`ECO_MOVES=all`, buffers and rerouting) does not route: its detailed route stops on DRT-1231 on
+  pins of nets it did not touch (r14). The default ECO makes threshold swaps only.
 
 The project's own checks stand where `signoff` measures nothing: `scripts/check_clock.tcl` (insertion and skew),
 `scripts/check_slvt.tcl`, `scripts/check_grid_tracks.tcl`, `scripts/check_gds_layers.py`,
@@ -98,7 +100,7 @@ rebuilt from the committed files, and a stage is redone only when the content of
 | `make synth`, `make place`, `make ir` | Synthesis, floorplan to placement, and the IR estimate at placement |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree, global and detailed routing, fill and GDS |
-| `make eco` | Post-route ECO on the routed block: extraction in a session of its own, then threshold swaps for setup (`ECO_MOVES=vt_swap`, the default) or repair with buffers and rerouting (`ECO_MOVES=all`) |
+| `make eco` | Post-route ECO on the routed block: extraction in a session of its own, then threshold swaps for setup (`ECO_MOVES=vt_swap`, the default), listed in one session and applied to the routed block in a second, or repair with buffers and rerouting (`ECO_MOVES=all`, which does not route on this block, r14) |
 | `make clock-levels` | Routed clock wire by layer and class, arrival by level, and the insertion budget split, from the final database and the slow SPEF |
 | `make views` | LEF abstract, Liberty and SPEF at SS, TT and FF, netlist and SDC, in `build/iotlb/views` |
 | `make signoff` | Every stage from synthesis to the views, the whole `signoff run`, then the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
