@@ -120,9 +120,13 @@ The rtl check had not ended in r10, so r12 is the first whole run to report it o
 passed it on the frozen RTL). The final netlist holds flops under the names that the check finds without a
 partner (``u_fill.pointer_q[41][0]$_DFFE_PP_``), the synthesized netlist has 11 flops without a register name
 (``_078290_`` to ``_078297_``, ``_088004_`` to ``_088006_``), equiv (final netlist against the synthesized
-one) passes, and gatesim runs the bench on the final netlist and passes. Why the check pairs neither set, and
-whether the one register that differs (a synchroniser's first stage, whose source register is among the
-unpaired) differs in function, was not read in this run; the row is on the pending list.
+one) passes, and gatesim runs the bench on the final netlist and passes. The two outputs have one cause that was read:
+``cpl_data_q[31:29]`` of the command unit always hold equal values (``4'hE``, ``4'h1`` or zero in the top
+nibble), synthesis merged the three flops into one, and the flop took the name of the wire it drives
+(``u_cmd.cpl_data[29]``, from the synthesis script's ``rename -wire``), so that no register of the final netlist
+bears the RTL's names for bits 30 and 31. Why the check pairs none of the other sets, and whether the one
+register that differs (a synchroniser's first stage, whose source register is among the unpaired) differs in
+function, was not read in this run; the row is on the pending list.
 
 Lvs, parasitics and routing pass, as r13 had shown on r10's block. Drc passes (3 of 3), mutants pass (2 of 2),
 and lock, design, size, structure, equiv, crossings, bench, placement, coverage, grid, corners, power, macros,
