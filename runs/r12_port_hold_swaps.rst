@@ -1,4 +1,4 @@
-Port hold margin, threshold swaps in their own session, fresh global routes (r12 to r15)
+Port hold margin, threshold swaps in their own session, fresh global routes (r12 to r16)
 ========================================================================================
 
 r12 rebuilds every stage from an empty build folder at commit 54cb69e, in a clean checkout of its own beside the
@@ -18,8 +18,8 @@ locked limits, on 8 threads, with ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--rec
   repair to a 20% slew margin (``REPAIR_SLEW_MARGIN``).
 - Placement's setup summary reads the timer's paths (it printed an empty WNS before).
 
-r13 checks the two-session swaps on r10's block, r14 runs the full ECO on r10's block, and r15 judges a change
-to the global-route stage at global route on r12's tree. They are below.
+r13 checks the two-session swaps on r10's block, r14 runs the full ECO on r10's block, r15 judges a change
+to the global-route stage at global route on r12's tree, and r16 routes r15 in detail. They are below.
 
 Stages of r12
 -------------
@@ -230,13 +230,24 @@ Two trials on r12's clock tree database were judged at global route:
 
 The wire-length limit made setup and slew worse and was dropped. The fresh global route is committed
 (9e992bd); with only one hold repair after it, hold read -5.2 ps at FF, and the second repair inserted 24
-buffers. Its detailed route (from the global route above) had not ended when this record was written, so its routed slew was not read.
+buffers.
+
+r16 routed that global route in detail (commit 9e992bd, the same build folder from r12's clock tree; ten
+iterations to no violation, 5,244 s beside the CI run), made no threshold swap in the ECO, and ran
+``signoff run --only electrical,slack`` on the final database. Every timing item passes in both modes at every
+corner (setup +4.1 ps at SS, hold +1.1 ps at FF; the slack check failed only on the stale pending row of that
+commit). Electrical stays open, with a different set of pins: 51 over the limit at SS (r12: 25), 9 at TT (r12:
+28) and 30 at FF (r12: 31), the worst 366.1 ps on ``_100121_/A`` at SS (r12: 449.3 ps) and 374.4 ps on
+``wire7991/A`` at FF. The clone SE pins and test_mode's loads are no longer the worst; among the worst ten are
+one clone SE pin (``_123525__clone_299/SE``, 351.8 ps), four flop SE pins on scan-enable nets, and logic
+inputs. The fresh route thus takes the worst miss down by 83 ps but not the count, and the remaining misses are
+46 ps or less over the limit; only electrical and slack were run on r16.
 
 Next
 ----
 
-- Route and sign off the block with the fresh global route (commit 9e992bd) from an empty build folder, and
-  read whether the clone SE pins and test_mode's loads pass the slew limit.
+- Repair the 51 slew misses of r16 (at most 46 ps over): read their nets on r16's routed parasitics, and give the
+  global-route stage's last repair a slew pass on the fresh routes before the hold repair.
 - Find why the full ECO's router loses access to pins that the ECO did not touch, before using it again.
 - Read why the rtl check pairs none of 129 RTL registers whose names the final netlist holds.
 

@@ -196,3 +196,14 @@ did not reach.
      - -
      - 26,416
      - `r15 <r12_port_hold_swaps.rst>`_
+   * - r16
+     - r15's global route, route and ECO of 9e992bd
+     - electrical and slack only
+     - met (sign-off, +4.1 ps)
+     - met (sign-off)
+     - 0
+     - met (sign-off, +1.1 ps)
+     - 0
+     - 0 (router)
+     - not read
+     - `r16 <r12_port_hold_swaps.rst>`_

@@ -59,8 +59,8 @@ Open:
 
 - Slew on clock-gate SE pins and test_mode's loads (`signoff/pending`). The global-route stage's incremental
   reroutes after repair left those nets with long detours, which the detailed router follows. The stage now
-  routes the whole block afresh after its repairs (commit 9e992bd), which read them under the limit at global
-  route (r15); that has not yet been routed in detail and signed off.
+  routes the whole block afresh after its repairs (commit 9e992bd): routed (r16, electrical and slack only),
+  the worst miss falls to 366.1 ps but 51 pins at SS stay over the limit, by at most 46 ps, with timing met.
 - The rtl check (`signoff/pending`): 129 registers of the RTL and 108 of the final netlist find no partner,
   though the final netlist holds flops of the RTL's names; the cause has not been read.
 - The full ECO (`ECO_MOVES=all`, buffers and rerouting) does not route: its detailed route stops on DRT-1231 on
