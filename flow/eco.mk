@@ -15,19 +15,22 @@ ECO_ROUTE_ATTEMPTS ?= 3
 # Moves: all (repair and reroute) or vt_swap (threshold swaps for setup, no routing change).
 # vt_swap is the default since r09: with all, the ECO's detailed route on r09's block first
 # stopped on DRT-1231 and then, with that pin's net unrouted, rose to 3.5 million violations
-# within its first iteration. Slew and hold are then left as detailed routing left them.
+# within its first iteration. Hold is then left as detailed routing left it, and slew is repaired
+# only where a faster driver of the same size suffices (eco_swap.tcl).
 ECO_MOVES ?= vt_swap
 ECO_TIE_PORTS ?= TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H
+# Slew target (ps) of the threshold swaps on drivers of slow pins, below the 320 ps limit
+ECO_SLEW_TARGET ?= 300
 
 ECO_SETTINGS := $(ROUTE_COMMON) ECO_MOVES=$(ECO_MOVES) ECO_CORNERS=$(ECO_CORNERS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
   ECO_UNROUTE=$(ECO_UNROUTE) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
-  ECO_TIE_PORTS='$(ECO_TIE_PORTS)' TNS_END_PERCENT=$(TNS_END_PERCENT) \
+  ECO_TIE_PORTS='$(ECO_TIE_PORTS)' ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) TNS_END_PERCENT=$(TNS_END_PERCENT) \
   HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) \
   DRT_END_ITERATION=$(DRT_END_ITERATION) FILL_CELLS=$(FILL_CELLS)
 ECO_ENV := ECO_INPUT=$(ECO_INPUT) ECO_MOVES=$(ECO_MOVES) ECO_CORNERS='$(ECO_CORNERS)' \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_UNROUTE=$(ECO_UNROUTE) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_TIE_PORTS='$(ECO_TIE_PORTS)'
+  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_UNROUTE=$(ECO_UNROUTE) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_TIE_PORTS='$(ECO_TIE_PORTS)' ECO_SLEW_TARGET=$(ECO_SLEW_TARGET)
 
 .PHONY: eco
 

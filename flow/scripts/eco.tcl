@@ -17,7 +17,7 @@ source $::env(SCRIPTS_DIR)/settings.tcl
 # changed. ECO_MOVES=vt_swap repairs setup by threshold swaps alone: a swapped cell keeps its
 # size, pins and place, so no wire changes. This session then only lists the swaps, and
 # eco_swap.tcl applies them to the routed block in a session of its own, with no global or
-# detailed routing. It leaves slew and hold as they are.
+# detailed routing, and swaps the drivers of slow pins to a faster threshold. Hold is left as it is.
 set eco_moves $::env(ECO_MOVES)
 if {$eco_moves ni {all vt_swap}} {
   error "ECO_MOVES must be all or vt_swap, not $eco_moves"
