@@ -207,3 +207,36 @@ did not reach.
      - 0 (router)
      - not read
      - `r16 <r12_port_hold_swaps.rst>`_
+   * - r17
+     - r12's clock tree, three trial global-route stages (not committed)
+     - global route
+     - +6.9 / +10.6 / +21.0 ps
+     - +236.8 / +237.0 / +242.3 ps
+     - 0
+     - +3.6 / +5.0 / +4.5 ps
+     - 0
+     - -
+     - 26,429 (b), 26,513 (c)
+     - `r17 <r17_slew_rtl_release.rst>`_
+   * - r18
+     - r16's routed block, ECO of 82be539
+     - ECO (threshold swaps for slew)
+     - +4.1 ps (ECO report)
+     - -
+     - 0
+     - unchanged
+     - -
+     - -
+     - -
+     - `r18 <r17_slew_rtl_release.rst>`_
+   * - r19
+     - r12's databases, rtl check alone
+     - sign-off rtl only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r19 <r17_slew_rtl_release.rst>`_
