@@ -26,8 +26,8 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(NUM_CORES) --out build/signoff-coverage
 
 # The rtl check by itself on the final database
-# Inside r12's whole run (every check at once, -j 8) it failed on a database where it passes run
-# alone (r19); signoff/pending holds the tool row, and this run stands in for it.
+# Inside r12's whole run (every check at once, -j 8) it failed on a database where it passed run
+# alone (r19); in r20's whole run it passed, so this target serves to read the check apart.
 rtl-alone: $(BUILD)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --only rtl --out build/signoff-rtl
 

@@ -130,10 +130,10 @@ after the tree change only combinational cells. In the passing runs the check's 
 
 The final database that failed inside r12's whole run (``signoff run ... -j 8``, every check at once) passes
 when the check runs alone on it. Neither the RTL after freeze, nor synthesis, nor any stage of the flow is the
-cause: the check's verdict on one and the same database depends on the run it is part of. The rtl row on the
-pending list is therefore a tool row. What stands in, and is run by ``make rtl-alone``, is the same check of
-``signoff`` run by itself on the final database (``signoff run signoff/iotlb.toml --only rtl``), together with
-equiv and gatesim of the whole run.
+cause: the check's verdict on one and the same database differed between two runs. The rtl row was first
+written as a tool row (commit 6958770); in r20's whole run below, rtl passed every item, so the row is removed.
+Why r12's run read the RTL a third way (``read_slang-optimised``) and failed is not known; ``make rtl-alone``
+runs the check by itself.
 
 r20: the release run
 --------------------
@@ -146,7 +146,33 @@ Every stage up to global routing repeated r12 and r16 figure for figure (tree: h
 setup +6.9 ps, hold +3.6 ps). Detailed routing took 7,226 s, its first hour beside a stray detailed route of a
 trial copy, and ended with no violation after eight iterations (52,796, 15,962, 14,126, 1,251, 243, 61, 2, 0).
 
-The sign-off run of r20 had not ended when this record was first committed; its results follow in a later commit.
+The ECO made no setup swap and 19 slew swaps, as in r18 (the same routed block, figure for figure). The whole
+sign-off run wrote ``runs/signoff.csv`` (``--record``):
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 34 pins over; worst wire7991/A 0.3501 ns (at most 0.32), _100121_/A 0.3499 ns
+            fail slew/func/TT: 9 pins over; worst wire7991/A 0.3574 ns, _123525__clone_299/SE 0.3559 ns
+            fail slew/func/FF: 18 pins over; worst wire7991/A 0.3735 ns, _123525__clone_299/SE 0.3719 ns
+            (the same in shift; capacitance passes at every corner)
+    FAIL  rtl          7 of 8 items passed, 3895 s
+            fail pending/*: nothing fails under the pending row iotlb:rtl: remove the row
+    SIGNOFF FAIL iotlb (not signed off): 26 passed; failed: rtl; open: electrical
+
+Worst slack in func: setup +4.1 ps at SS, +196.6 ps at TT, +271.3 ps at FF; hold +15.0 ps at SS, +6.6 ps at TT
+and +1.1 ps at FF (shift: hold the same, setup +813.4 ps at SS). lock, design, size, structure, equiv,
+placement, bench, crossings, grid, coverage, lvs, parasitics, corners, power, macros, ir, exceptions,
+constrained, clocks, sdc, gatesim, routing, drc, mutants and goals pass. rtl passed every item of its own
+(ports, outputs, registers, clocks, resets, macros, loops) and failed only on the pending row that r19 had
+written; that row is now removed, so with this commit the same run reads SIGNOFF OPEN, electrical being the
+one open item. The own checks that ``make signoff`` runs after the sign-off run had not ended when this record
+was committed.
+
+The rtl check run by itself on r20's final database beside the whole run (``signoff run --only rtl``, as ``make
+rtl-alone`` runs it) passed every item (ports, outputs, registers, clocks, resets, macros, loops; 2,844 s) and
+failed only on the checkout's stale pending row, which asked for the row to be removed.
 
 Next
 ----
@@ -154,11 +180,13 @@ Next
 - Slew: the misses left after the swaps are bound by long wires. They need buffers, so either the full ECO must
   route (its router loses access to untouched pins, r14) or the global-route stage must end on routes that
   the last slew repair has seen without the detours of an incremental reroute.
-- rtl: try the tool row again with each new version of ``signoff``.
+- rtl: watch the whole run's rtl check; if it fails again where ``make rtl-alone`` passes, put the tool row back.
 
 Weaknesses seen in these runs
 -----------------------------
 
 - The r17 and r18 figures are the stages' own reports on estimated or extracted parasitics; only r20 had a
   sign-off run.
-- r19 ran the rtl check on r12's databases, not on r20's.
+- r19 ran the rtl check on r12's databases; on r20's it ran once alone and once in the whole run, both
+  passing their items.
+- The pictures of r20 were not made before this record was committed.

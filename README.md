@@ -11,12 +11,13 @@ hardened level, top module `iotlb`, on the ASAP7 kit with the routing stack cut 
 
 The block is **not signed off**, and release 1.0 has not been made. The RTL after freeze (commit dc74566) has
 been taken from an empty build folder through every stage to a routed GDS, hand-off views, a whole `signoff run`
-in both modes at SS, TT and FF, and the project's own checks (run r12, commit 54cb69e, a clean checkout beside
-the locked limits, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`). r12 ends with SIGNOFF FAIL: 25 checks
-pass, lvs, routing, parasitics and drc among them; every timing item passes in both modes at every corner, and
-the slack check failed only on its pending row, since removed. Electrical is open on 25 slew misses at SS on
-clock-gate SE pins and test_mode's loads, and the rtl check fails (see below); both are on the pending list.
-Every own check passes. The die outline set at RTL freeze is 280.368 x 190.080 um (53,292.3 um2).
+in both modes at SS, TT and FF, and the project's own checks (run r20: synthesis to global route at d77c1a7,
+detailed route onwards at 82be539, a clean checkout beside the locked limits, `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`). r20's whole run passes 26 checks, among them slack (every timing item in both modes at
+every corner), lvs, routing, parasitics, drc, mutants and gatesim. rtl passed every item and failed only on a
+stale pending row, since removed. Electrical is open on 34 slew misses at SS (worst 350.1 ps, limit 320 ps), on
+the pending list. The picture above is r12's; r20's own checks had not ended at this commit. The die outline set
+at RTL freeze is 280.368 x 190.080 um (53,292.3 um2).
 
 ## Targets against results
 
@@ -26,13 +27,13 @@ Every own check passes. The die outline set at RTL freeze is 280.368 x 190.080 u
 | Hit latency | at most 4 cycles | 4 cycles | `signoff` bench, r12 |
 | Bench | every run passes | 16 of 16 items | `signoff` bench, r12 |
 | Coverage | 90% of lines and branches | passes | `signoff` coverage, r12 |
-| `clk_core` and `clk_fab` setup at SS | met | met in func and shift, worst +4.3 ps | `signoff` slack, r12 |
-| Hold at SS, TT and FF | met | met; worst +1.2 ps at FF, +6.4 ps at TT | `signoff` slack, r12 |
+| `clk_core` and `clk_fab` setup at SS | met | met in func and shift, worst +4.1 ps | `signoff` slack, r20 |
+| Hold at SS, TT and FF | met | met; worst +1.1 ps at FF, +6.6 ps at TT | `signoff` slack, r20 |
 | `clk_core` insertion delay | at most 350 ps | 346.7 ps at SS | `scripts/check_clock.tcl` in `make signoff`, r12 |
 | `clk_core` skew | at most 80 ps | 47.9 ps at SS | `scripts/check_clock.tcl`, r12 |
 | Clock pin slew | 60 ps | passes | `signoff` clocks, r12 |
-| Data slew and capacitance | 320 ps, 23.04 fF | 25 pins over at SS (worst 449.3 ps); capacitance passes | `signoff` electrical, r12 |
-| Final netlist against the RTL | matches | 2 outputs and 682 registers not matched | `signoff` rtl, r12 |
+| Data slew and capacitance | 320 ps, 23.04 fF | 34 pins over at SS (worst 350.1 ps), 9 at TT, 18 at FF; capacitance passes | `signoff` electrical, r20 |
+| Final netlist against the RTL | matches | every item passes (7 of 44,449 points on random cycles) | `signoff` rtl, r20 |
 | Static IR drop per rail | at most 3% | 1.06% VDD (7.4 mV), 0.95% VSS, at 42.9 mW | `signoff` power and ir, r12 |
 | DRC | clean | clean | `signoff` drc, r12 |
 | LVS and routing | clean | clean | `signoff` lvs and routing, r12 |
@@ -40,7 +41,7 @@ Every own check passes. The die outline set at RTL freeze is 280.368 x 190.080 u
 
 The run records are in `runs/`: r07 (`runs/r07_frozen_rtl.rst`) is the last full pass on the frozen RTL, r08
 (`runs/r08_clock_tree.rst`) the clock tree redesign on r07's placement, r09 to r11 (`runs/r09_own_tree.rst`)
-the full pass on the RTL after freeze with that tree, and r12 to r15 (`runs/r12_port_hold_swaps.rst`) the run
+the full pass on the RTL after freeze with that tree, r17 to r20 (`runs/r17_slew_rtl_release.rst`) the slew trials, the rtl check by stage and the run from an empty build folder at 82be539, and r12 to r16 (`runs/r12_port_hold_swaps.rst`) the run
 from an empty build folder with the port hold margin and the two-session threshold swaps, and the trials
 beside it. fakeram's Liberty has a typical view only, so the macro timing at SS and FF rests on it too.
 
@@ -57,12 +58,13 @@ timing met.
 
 Open:
 
-- Slew on clock-gate SE pins and test_mode's loads (`signoff/pending`). The global-route stage's incremental
+- Slew (`signoff/pending`): r20 has 34 pins over at SS after the ECO's 19 driver swaps (r18), bound by long
+  wires. Earlier: slew on clock-gate SE pins and test_mode's loads. The global-route stage's incremental
   reroutes after repair left those nets with long detours, which the detailed router follows. The stage now
   routes the whole block afresh after its repairs (commit 9e992bd): routed (r16, electrical and slack only),
   the worst miss falls to 366.1 ps but 51 pins at SS stay over the limit, by at most 46 ps, with timing met.
-- The rtl check (`signoff/pending`): 129 registers of the RTL and 108 of the final netlist find no partner,
-  though the final netlist holds flops of the RTL's names; the cause has not been read.
+- The rtl check failed inside r12's whole run but passes alone on every database of r12, and passed in r20's
+  whole run (r19, r20); why r12's run failed is not known. `make rtl-alone` runs it by itself.
 - The full ECO (`ECO_MOVES=all`, buffers and rerouting) does not route: its detailed route stops on DRT-1231 on
   pins of nets it did not touch (r14). The default ECO makes threshold swaps only.
 
