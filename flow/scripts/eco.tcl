@@ -13,11 +13,13 @@ proc step_done {name} {
 
 source $::env(SCRIPTS_DIR)/settings.tcl
 
-# ECO_MOVES=all repairs slew, capacitance, setup and hold with every move, and reroutes what
-# changed. ECO_MOVES=vt_swap repairs setup by threshold swaps alone: a swapped cell keeps its
-# size, pins and place, so no wire changes. This session then only lists the swaps, and
-# eco_swap.tcl applies them to the routed block in a session of its own, with no global or
-# detailed routing, and swaps the drivers of slow pins to a faster threshold. Hold is left as it is.
+# ECO_MOVES=all repairs slew, capacitance, setup and hold with every move, reroutes what
+# changed and writes ECO_OUTPUT (the stage 5_2_eco_route). ECO_MOVES=vt_swap repairs setup by
+# threshold swaps alone: a swapped cell keeps its size, pins and place, so no wire changes.
+# This session then only lists the swaps, and eco_swap.tcl applies them to the routed block in a
+# session of its own, with no global or detailed routing, and swaps the drivers of slow pins to a
+# faster threshold (the stage 5_2_eco). Both modes read the parasitics ECO_SPEF, extracted from
+# ECO_INPUT in a session of its own.
 set eco_moves $::env(ECO_MOVES)
 if {$eco_moves ni {all vt_swap}} {
   error "ECO_MOVES must be all or vt_swap, not $eco_moves"
@@ -34,7 +36,7 @@ step_done "read the database and libraries"
 
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
-set summary $reports/5_2_eco.rpt
+set summary $::env(ECO_SUMMARY)
 file delete $summary
 
 source $::env(SCRIPTS_DIR)/eco_common.tcl
@@ -73,11 +75,11 @@ step_done "note the routed block, remove fill"
 # that the repairs change are estimated: from placement in repair_design, and on the
 # incremental global routes in repair_timing, which switches to them on a routed block.
 # The kit has one set of extraction rules, so every corner reads the same SPEF.
-if {![file exists $::env(BUILD)/5_route.spef]} {
-  error "no extracted parasitics in $::env(BUILD)/5_route.spef"
+if {![file exists $::env(ECO_SPEF)]} {
+  error "no extracted parasitics in $::env(ECO_SPEF)"
 }
 foreach corner $corners {
-  read_spef -corner $corner $::env(BUILD)/5_route.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 step_done "read the parasitics"
 
@@ -246,7 +248,7 @@ puts "Nets unrouted: $unrouted of [dict size $touched] touched ($::env(ECO_UNROU
 # The router can stop with DRT-1231 on a pin of an untouched net, whose old wire no longer
 # reaches an access point, ten minutes or more into the route. Those pins are kept in a list
 # beside the reports, so that a rerun of the stage unroutes their nets from the start.
-set no_access $reports/5_2_eco_no_access.txt
+set no_access $reports/5_2_eco_route_no_access.txt
 proc unroute_pins {pins} {
   set count 0
   foreach pin $pins {
@@ -267,7 +269,7 @@ if {[file exists $no_access]} {
 step_done "find and unroute the touched nets"
 
 # Route the touched nets globally
-set congestion $reports/5_2_eco_congestion.rpt
+set congestion $reports/5_2_eco_route_congestion.rpt
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
 step_done "end the incremental global route"
@@ -294,13 +296,13 @@ step_done "fill"
 # again and the new session unroutes the pin's net from the start. A second detailed_route
 # in the same session rerouted the whole block (4.1 million violations after its first
 # iteration on r09).
-set drc_report $reports/5_2_eco_drc.rpt
-set route_log $::env(BUILD)/logs/5_2_eco_route.log
+set drc_report $reports/5_2_eco_route_drc.rpt
+set route_log $::env(BUILD)/logs/5_2_eco_route_drt.log
 proc route_detail {} {
   detailed_route \
     -droute_end_iter $::env(DRT_END_ITERATION) \
     -output_drc $::drc_report \
-    -output_maze $::env(BUILD)/logs/5_2_eco_maze.log \
+    -output_maze $::env(BUILD)/logs/5_2_eco_route_maze.log \
     -verbose 1
 }
 if {![dict size $touched] && !$unrouted} {
@@ -340,24 +342,15 @@ close $stream
 report_design_area
 
 # Keep a result with violations under another name, so that make does not take it as done
+set output $::env(ECO_OUTPUT)
 if {$violations} {
-  write_db $::env(BUILD)/5_2_eco_violations.odb
+  write_db [file rootname $output]_violations.odb
   error "detailed route leaves $violations violations, see $drc_report"
 }
 
-# Write the database before extraction, which drops the router's patches
-write_db $::env(BUILD)/5_2_eco.odb
+# Write the database; the next stage extracts it in a session of its own and reports on it
+write_db $output
 step_done "write the database"
-
-# Extract the new routes and report again
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD)/5_2_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $::env(BUILD)/5_2_eco.spef
-}
-step_done "extract"
-report_eco "after the ECO"
-step_done "report after the ECO"
 
 # Add the step times to the summary
 set stream [open $summary a]

@@ -12,7 +12,7 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $::env(BUILD)/reports
-set summary $reports/5_2_eco.rpt
+set summary $::env(ECO_SUMMARY)
 source $::env(SCRIPTS_DIR)/eco_common.tcl
 
 # Note every signal net's wire as routed, by the number of entries in its encoding
@@ -71,7 +71,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(RC_TCL)
 foreach corner $corners {
-  read_spef -corner $corner $::env(BUILD)/5_route.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 # Pins over a slew limit at any corner, parsed from the timer's report
@@ -215,7 +215,7 @@ puts $line
 set stream [open $summary a]
 puts $stream $line
 close $stream
-write_db $::env(BUILD)/5_2_eco.odb
+write_db $::env(ECO_OUTPUT)
 
 # Report on the routed parasitics, which the swaps leave as they are
 report_eco "after the ECO"
