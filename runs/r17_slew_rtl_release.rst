@@ -167,8 +167,30 @@ placement, bench, crossings, grid, coverage, lvs, parasitics, corners, power, ma
 constrained, clocks, sdc, gatesim, routing, drc, mutants and goals pass. rtl passed every item of its own
 (ports, outputs, registers, clocks, resets, macros, loops) and failed only on the pending row that r19 had
 written; that row is now removed, so with this commit the same run reads SIGNOFF OPEN, electrical being the
-one open item. The own checks that ``make signoff`` runs after the sign-off run had not ended when this record
-was committed.
+one open item.
+
+The own checks that ``make signoff`` runs after the sign-off run were cut off by the end of the session; they
+were run again on the same build folder with ``make own-checks NUM_CORES=8`` and every one passed:
+
+.. code-block:: text
+
+    PASS insertion 337.4 ps (limit 350), skew 48.3 ps (limit 80) over 13400 sinks at the slow corner
+    INFO insertion 279.3 ps, skew 45.5 ps at the typical corner; 250.0 ps, 48.3 ps at the fast corner
+    PASS SLVT 3102 of 75037 placed cells (4.1%, limit 28%)
+    PASS M6: 485 of 2970 tracks under supply shapes (16.3%, limit 30%), 97 shapes, spacing 0.032 um
+    PASS M7: 1296 of 4381 tracks under supply shapes (29.6%, limit 30%), 144 shapes, spacing 0.032 um
+    PASS M8, M9, V7, V8, V9: no shapes
+    PASS scan shift: all 9 chains flush, 14238 flops, 110 s in all
+    PASS reset-sim on the rtl, 8 s in all
+    PASS reset-sim on the netlist, 44 s in all
+
+.. image:: pictures/r20_final.png
+   :width: 640
+
+.. image:: pictures/r20_final_clock.png
+   :width: 640
+
+The pictures are r20's final layout and its clock nets alone (``make pictures``).
 
 The rtl check run by itself on r20's final database beside the whole run (``signoff run --only rtl``, as ``make
 rtl-alone`` runs it) passed every item (ports, outputs, registers, clocks, resets, macros, loops; 2,844 s) and
@@ -189,4 +211,5 @@ Weaknesses seen in these runs
   sign-off run.
 - r19 ran the rtl check on r12's databases; on r20's it ran once alone and once in the whole run, both
   passing their items.
-- The pictures of r20 were not made before this record was committed.
+- The own checks of r20 ran on the build folder after the session that ran ``make signoff`` had ended, not
+  inside that command.

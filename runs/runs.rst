@@ -240,3 +240,14 @@ did not reach.
      - -
      - -
      - `r19 <r17_slew_rtl_release.rst>`_
+   * - r20
+     - d77c1a7 (to global route), 82be539
+     - sign-off, from an empty build folder
+     - +4.1 ps (sign-off)
+     - met (sign-off)
+     - 0
+     - met (sign-off, +1.1 ps)
+     - 0
+     - 0 (router)
+     - not read
+     - `r20 <r17_slew_rtl_release.rst>`_

@@ -7,7 +7,7 @@ on its own clock. Configuration, invalidations and syncs arrive as packets on a 
 hardened level, top module `iotlb`, on the ASAP7 kit with the routing stack cut to M1 to M7, at 900 MHz on
 `clk_core` and 750 MHz on `clk_fab`, with ten SRAM macros (eight fakeram_256x128 and two fakeram7_64x256).
 
-![Routed block, run r12](runs/pictures/r12_final.png)
+![Routed block, run r20](runs/pictures/r20_final.png)
 
 The block is **not signed off**, and release 1.0 has not been made. The RTL after freeze (commit dc74566) has
 been taken from an empty build folder through every stage to a routed GDS, hand-off views, a whole `signoff run`
@@ -16,7 +16,7 @@ detailed route onwards at 82be539, a clean checkout beside the locked limits, `m
 SIGNOFF_FLAGS=--record`). r20's whole run passes 26 checks, among them slack (every timing item in both modes at
 every corner), lvs, routing, parasitics, drc, mutants and gatesim. rtl passed every item and failed only on a
 stale pending row, since removed. Electrical is open on 34 slew misses at SS (worst 350.1 ps, limit 320 ps), on
-the pending list. The picture above is r12's; r20's own checks had not ended at this commit. The die outline set
+the pending list. r20's own checks pass (rerun on its build folder after the session that started them ended). The die outline set
 at RTL freeze is 280.368 x 190.080 um (53,292.3 um2).
 
 ## Targets against results
@@ -29,14 +29,14 @@ at RTL freeze is 280.368 x 190.080 um (53,292.3 um2).
 | Coverage | 90% of lines and branches | passes | `signoff` coverage, r12 |
 | `clk_core` and `clk_fab` setup at SS | met | met in func and shift, worst +4.1 ps | `signoff` slack, r20 |
 | Hold at SS, TT and FF | met | met; worst +1.1 ps at FF, +6.6 ps at TT | `signoff` slack, r20 |
-| `clk_core` insertion delay | at most 350 ps | 346.7 ps at SS | `scripts/check_clock.tcl` in `make signoff`, r12 |
-| `clk_core` skew | at most 80 ps | 47.9 ps at SS | `scripts/check_clock.tcl`, r12 |
+| `clk_core` insertion delay | at most 350 ps | 337.4 ps at SS | `scripts/check_clock.tcl` in `make own-checks`, r20 |
+| `clk_core` skew | at most 80 ps | 48.3 ps at SS | `scripts/check_clock.tcl`, r20 |
 | Clock pin slew | 60 ps | passes | `signoff` clocks, r12 |
 | Data slew and capacitance | 320 ps, 23.04 fF | 34 pins over at SS (worst 350.1 ps), 9 at TT, 18 at FF; capacitance passes | `signoff` electrical, r20 |
 | Final netlist against the RTL | matches | every item passes (7 of 44,449 points on random cycles) | `signoff` rtl, r20 |
-| Static IR drop per rail | at most 3% | 1.06% VDD (7.4 mV), 0.95% VSS, at 42.9 mW | `signoff` power and ir, r12 |
-| DRC | clean | clean | `signoff` drc, r12 |
-| LVS and routing | clean | clean | `signoff` lvs and routing, r12 |
+| Static IR drop per rail | at most 3% | 1.05% worst rail (7.3 mV), at 42.9 mW | `signoff` power and ir, r20 |
+| DRC | clean | clean | `signoff` drc, r20 |
+| LVS and routing | clean | clean | `signoff` lvs and routing, r20 |
 | Cells | about 50,000 planned; at most 100,000 | passes (71,463 cells after synthesis) | `signoff` size, r12 |
 
 The run records are in `runs/`: r07 (`runs/r07_frozen_rtl.rst`) is the last full pass on the frozen RTL, r08
