@@ -14,6 +14,7 @@ include flow/pnr.mk
 -include flow/route.mk
 -include flow/eco.mk
 include flow/checks.mk
+include flow/handoff.mk
 -include models/model.mk
 
 bench:

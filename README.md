@@ -107,6 +107,7 @@ rebuilt from the committed files, and a stage is redone only when the content of
 | `make views` | LEF abstract, Liberty and SPEF at SS, TT and FF, netlist and SDC, in `build/iotlb/views` |
 | `make signoff` | Every stage from synthesis to the views, the whole `signoff run`, then the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make pictures` | Pictures of the final layout for the run records |
+| `make handoff-figures` | Every measured figure of the integration notes and the grid track note, from a finished build and its sign-off reports, into `build/iotlb/reports/handoff_figures.txt`; `make handoff-figures-selftest` shows it stopping on a broken voltage map |
 | `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | Scan-shift simulation of every chain, four-state reset simulation of the RTL and of the final netlist |
 | `make model` | The Murphi models (needs Debian's `rumur`; not run in CI) |
 
