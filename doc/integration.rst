@@ -6,14 +6,11 @@ beside each DMA cluster, and each is independent of the others. The block is a 3
 east-west, 280.368 x 190.080 um (53,292.3 um2), fixed at RTL freeze (commit dc2a28c). It uses M1 to M7 only and
 takes its supply at the ends of its M7 straps on the north and south edges.
 
-Figures marked r10 are measured on run r10 (commit f78bb3b), which is not signed off; its sign-off found 118
-nets open in the layout, so its timing figures do not cover those nets in full. The latest whole sign-off run is
-r12 (commit 54cb69e, from an empty build folder), also not signed off, whose layout is clean in lvs, routing and
-drc. The tables below were not measured again on r12. Where r12 differs: every timing item passes in both modes
-at SS, TT and FF (worst setup +4.3 ps at SS, worst hold +1.2 ps at FF, no input port among the worst), the
-``clk_core`` insertion at SS is 346.7 ps with 47.9 ps of skew, power is 42.9 mW with 1.06% static drop on VDD,
-and 25 pins at SS (22 clock-gate SE pins and test_mode's loads) still break the slew limit. The SRAM macros have a typical Liberty view only,
-which every corner loads, so figures that rest on the macros' timing or power are marked as estimates.
+Measured figures come from run r20 (commit 82be539, every stage from an empty build folder), which is not signed
+off: its sign-off passes timing in both modes at SS, TT and FF, lvs, routing and drc, and leaves 34 pins at SS
+over the 320 ps slew limit. ``make handoff-figures`` prints every measured figure of these notes from the build
+folder and its sign-off reports. The SRAM macros have a typical Liberty view only, which every corner loads, so
+figures that rest on the macros' timing or power are estimates.
 Coordinates are in um from the southwest corner of the block in R0.
 
 Hand-off views
@@ -129,7 +126,7 @@ The following areas are kept out:
 * The LEF obstructs M1 to M7 over the whole outline, so no chip wire or cell may cross a copy. The die has no
   layer above M7.
 * The chip's shapes touch a copy only at its signal pins and at its strap ends.
-* The ``clk_core`` pin lies from y = 0 to y = 0.48 inside the outline (r10), so nothing of a copy lies outside its
+* The ``clk_core`` pin lies from y = 0 to y = 0.48 inside the outline, so nothing of a copy lies outside its
   die. Abstracts built before commit e02501e, such as r07's, centred the pin on the south edge, 0.24 um below the
   outline.
 
@@ -140,7 +137,7 @@ Each interface sits on the side that faces its partner. The north edge holds onl
 pin's shape, and the table sums them up by side. West and east pins are 0.084 x 0.024 um on M4, south pins
 0.024 x 0.084 um on M5.
 
-.. list-table:: Signal pins (r10)
+.. list-table:: Signal pins
    :header-rows: 1
    :widths: 14 46 10 30
 
@@ -188,7 +185,7 @@ The block's static drop limit (3% of the supply, 21 mV at 0.70 V) is measured fr
 cell rails. The drop of the chip's grid up to the strap ends adds to it, so the chip must budget its own share
 separately.
 
-.. list-table:: Power and static drop (r10, estimates)
+.. list-table:: Power and static drop (r20, estimates)
    :header-rows: 1
    :widths: 50 50
 
@@ -199,20 +196,20 @@ separately.
    * - Current in each rail
      - about 61 mA, about 0.43 mA for each strap end
    * - Worst drop on VDD, from the strap ends
-     - 7.38 mV (1.05%)
+     - 7.34 mV (1.05%)
    * - Worst drop on VSS, from the strap ends
-     - 6.60 mV (0.94%)
+     - 6.58 mV (0.94%)
 
 The drop is solved with every strap end on both edges held at the supply. The macro power comes from the macros'
-Liberty alone, so power and drop are estimates. If the chip holds the total drop to the cell rails at 3%, r10
-leaves its grid 13.6 mV on VDD and 14.4 mV on VSS up to the strap ends.
+Liberty alone, so power and drop are estimates. The current is the power divided by the supply. If the chip holds
+the total drop to the cell rails at 3%, r20 leaves its grid 13.7 mV on VDD and 14.4 mV on VSS up to the strap ends.
 
 Clocks
 ------
 
 ``clk_core`` runs at 900 MHz and ``clk_fab`` at 750 MHz, asynchronous to each other. ``clk_core`` enters on M5 at
 the south edge, 3.18 um from the southwest corner, where the chip's clock spine must end. ``clk_fab`` enters on M4
-at the east edge. In r10 the pins load the chip's clock nets with 8.8 fF and 5.2 fF at SS.
+at the east edge. In r20 the pins load the chip's clock nets with 8.8 fF and 5.4 fF at SS.
 
 The port budgets are measured from the clock arrival at the register nearest the mean arrival (the reference
 register of the sign-off SDC). The chip's clock tree must therefore clock every partner register at the same time
@@ -220,7 +217,7 @@ as that register, which is the arrival at the block's pin plus the Mean column b
 looks like a sink with that insertion delay. The Liberty views carry the tree in their arcs, so chip-level timing
 with them needs no added latency.
 
-.. list-table:: Clock arrival from the pin, ``func`` mode (r10)
+.. list-table:: Clock arrival from the pin, ``func`` mode (r20)
    :header-rows: 1
    :widths: 16 12 18 30 24
 
@@ -231,39 +228,40 @@ with them needs no added latency.
      - Latest
    * - ``clk_core``
      - SS
-     - 268.0 ps
-     - 293.4 ps
-     - 310.1 ps
+     - 269.7 ps
+     - 295.5 ps
+     - 312.6 ps
    * - ``clk_core``
      - TT
-     - 216.9 ps
-     - 236.6 ps
-     - 254.5 ps
+     - 218.4 ps
+     - 238.3 ps
+     - 258.7 ps
    * - ``clk_core``
      - FF
-     - 187.0 ps
-     - 207.3 ps
-     - 226.4 ps
+     - 188.6 ps
+     - 208.7 ps
+     - 231.7 ps
    * - ``clk_fab``
      - SS
-     - 97.4 ps
-     - 110.8 ps
-     - 123.6 ps
+     - 98.5 ps
+     - 111.4 ps
+     - 124.2 ps
    * - ``clk_fab``
      - TT
-     - 74.7 ps
-     - 85.4 ps
-     - 95.5 ps
+     - 75.9 ps
+     - 85.6 ps
+     - 95.9 ps
    * - ``clk_fab``
      - FF
-     - 62.5 ps
-     - 71.8 ps
-     - 80.7 ps
+     - 63.9 ps
+     - 71.9 ps
+     - 80.9 ps
 
 The table gives the sign-off arrivals at the register clock pins without the OCV derate. With the 5% late derate on
-every cell and net, ``scripts/check_clock.tcl`` reads 334.7 ps at the latest ``clk_core`` register at SS and
-47.4 ps of skew in r10, within the specification's limits of 350 ps and 80 ps. At TT it reads 274.6 ps and 42.5 ps,
-and at FF 244.2 ps and 44.2 ps.
+every cell and net, ``scripts/check_clock.tcl`` reads 337.4 ps at the latest ``clk_core`` register at SS and
+48.3 ps of skew in r20, within the specification's limits of 350 ps and 80 ps. At TT it reads 279.3 ps and 45.5 ps,
+and at FF 250.0 ps and 48.3 ps. The reference registers are ``u_fill.pointer_q[200][1]`` on ``clk_core`` and
+``u_walk_port.u_response_fifo.memory[14][19]`` on ``clk_fab``.
 
 Each copy needs its own end of the ``clk_core`` spine at its southwest corner and its own ``clk_fab`` branch at
 its east edge. No signal runs between copies, so their arrivals need not match each other. Balance each
@@ -277,7 +275,7 @@ The chip's part of each port path must fit in the external delay of the table. F
 partner register's clock to output, its logic and the wire to the pin. For an output, it is the wire from the pin
 and the partner register's setup. Both are measured from the reference arrival. The minimum external delay is 0 ps on
 every port, so the chip's shortest path must not be negative when its partner register is clocked at the
-reference arrival. The slack columns give what r10 leaves inside the block. They come from the sign-off's slack of
+reference arrival. The slack columns give what r20 leaves inside the block. They come from the sign-off's slack of
 each endpoint, so an input path that ends on a register whose worst path starts elsewhere is not counted.
 
 .. list-table::
@@ -287,28 +285,28 @@ each endpoint, so an input path that ends on a register whose worst path starts 
    * - Ports
      - Clock
      - External delay
-     - Worst setup slack at SS, in and out (r10)
-     - Worst hold slack at FF, in and out (r10)
+     - Worst setup slack at SS, in and out (r20)
+     - Worst hold slack at FF, in and out (r20)
    * - ``xlt_req_*``, ``xlt_rsp_*``
      - ``clk_core``
      - 445 ps
-     - +241.8 ps, +400.2 ps
-     - +4.0 ps, +55.1 ps
+     - +142.1 ps, +392.9 ps
+     - +35.3 ps, +56.3 ps
    * - ``cmd_*``, ``cpl_*``
      - ``clk_core``
      - 555 ps
-     - +117.6 ps, +338.6 ps
-     - -4.7 ps, +58.2 ps
+     - +63.5 ps, +330.0 ps
+     - +26.8 ps, +58.2 ps
    * - ``walk_req_*``, ``walk_rsp_*``
      - ``clk_fab``
      - 730 ps
-     - +251.7 ps, +388.6 ps
-     - +2.1 ps, +54.1 ps
+     - +247.5 ps, +388.1 ps
+     - +16.7 ps, +55.6 ps
 
 The scan, test and reset pins have 40% of their clock's period outside the block in ``func`` (445 ps on
-``clk_core``, 534 ps on ``clk_fab``) and 4.0 ns in ``shift``. In r10 five inputs miss hold at FF: ``scan_in[1]``
-by 12.7 ps, ``scan_in[0]`` by 3.6 ps, and ``cmd_data[29]``, ``cmd_data[30]`` and ``cmd_data[15]`` by 4.7, 3.8 and
-1.7 ps. At TT ``scan_in[1]`` misses by 4.0 ps and ``cmd_data[29]`` by 0.6 ps, and at SS every input meets hold.
+``clk_core``, 534 ps on ``clk_fab``) and 4.0 ns in ``shift``. In r20 every input meets hold at SS, TT and FF;
+the least input hold slack is +14.4 ps at FF on ``scan_in[4]``. 41 inputs, among them the resets, ``scan_en`` and
+``test_mode``, start no endpoint's worst hold path, so the sign-off reports give them no figure of their own.
 
 Resets
 ------
