@@ -372,6 +372,8 @@ no other CI step repeats. ``.ci/run`` of commit a3df549, in a fresh clone with a
 started machine, passed in 3,407 s, while an eight-thread flow run (r09) shared the machine: placement took
 1,669 s of it, synthesis 341 s, mutants 488 s, coverage 233 s and the bench 214 s. That figure says how long CI
 takes under load, not on a quiet machine; no quiet run of the current commit was made. ``.ci/run`` of commit
-6303a20, in a fresh clone with an empty ``HOME``, passed in 3,099 s beside an eight-thread detailed route (r16). The bench runs again inside mutants and
-coverage, since each mutant and the coverage build need their own simulation, so nothing was cut.
+6303a20, in a fresh clone with an empty ``HOME``, passed in 3,099 s beside an eight-thread detailed route (r16),
+and the project's CI of commit 04fe84f passed in 3,062 s. CI therefore takes about 51 minutes against the aim of
+20, and placement of the full-size block is most of it. The bench runs again inside mutants and coverage, since
+each mutant and the coverage build need their own simulation, so nothing was cut.
 
