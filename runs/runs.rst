@@ -251,3 +251,14 @@ did not reach.
      - 0 (router)
      - not read
      - `r20 <r17_slew_rtl_release.rst>`_
+   * - r21
+     - a270206 (ECO of 5829329), r20's stages to detailed route
+     - sign-off, release 1.0
+     - +6.1 ps (sign-off)
+     - met (sign-off)
+     - 0
+     - met (sign-off, +3.1 ps)
+     - 0
+     - 0 (router)
+     - not read
+     - `r21 <r21_full_eco.rst>`_

@@ -7,43 +7,48 @@ on its own clock. Configuration, invalidations and syncs arrive as packets on a 
 hardened level, top module `iotlb`, on the ASAP7 kit with the routing stack cut to M1 to M7, at 900 MHz on
 `clk_core` and 750 MHz on `clk_fab`, with ten SRAM macros (eight fakeram_256x128 and two fakeram7_64x256).
 
-![Routed block, run r20](runs/pictures/r20_final.png)
+![Routed block, release 1.0 (run r21)](runs/pictures/r21_final.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The RTL after freeze (commit dc74566) has
-been taken from an empty build folder through every stage to a routed GDS, hand-off views, a whole `signoff run`
-in both modes at SS, TT and FF, and the project's own checks (run r20: synthesis to global route at d77c1a7,
-detailed route onwards at 82be539, a clean checkout beside the locked limits, `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--record`). r20's whole run passes 26 checks, among them slack (every timing item in both modes at
-every corner), lvs, routing, parasitics, drc, mutants and gatesim. rtl passed every item and failed only on a
-stale pending row, since removed. Electrical is open on 34 slew misses at SS (worst 350.1 ps, limit 320 ps), on
-the pending list. r20's own checks pass (rerun on its build folder after the session that started them ended). The die outline set
-at RTL freeze is 280.368 x 190.080 um (53,292.3 um2).
+This is release 1.0, built from commit a270206 (run r21). **Release 1.0 is not signed off.** Its whole
+`signoff run` ends SIGNOFF OPEN: 27 checks pass and electrical is open, with 6 pins at TT and 27 at FF over the
+320 ps slew limit (worst 337.5 ps) and none at SS. Timing is met in both modes at SS, TT and FF, and every own
+check passes. r21 took r20's stages, which were built from an empty build folder in a clean checkout (synthesis
+to global route at d77c1a7, detailed route at 82be539), and ran the full ECO, final, views, `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record` and the own checks in a checkout of a270206 beside the locked limits. Stages up
+to detailed routing kept their content stamps. Because an item is open, `signoff run --release` was not run. The
+die outline set at RTL freeze is 280.368 x 190.080 um (53,292.3 um2).
 
 ## Targets against results
 
+Every figure below comes from run r21 (commit a270206) unless the row names another run.
+
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Hit throughput | 900 M translations/s | hits_per_cycle 1.0, so 900.09 M/s | `signoff` bench and goals, r12 |
-| Hit latency | at most 4 cycles | 4 cycles | `signoff` bench, r12 |
-| Bench | every run passes | 16 of 16 items | `signoff` bench, r12 |
-| Coverage | 90% of lines and branches | passes | `signoff` coverage, r12 |
-| `clk_core` and `clk_fab` setup at SS | met | met in func and shift, worst +4.1 ps | `signoff` slack, r20 |
-| Hold at SS, TT and FF | met | met; worst +1.1 ps at FF, +6.6 ps at TT | `signoff` slack, r20 |
-| `clk_core` insertion delay | at most 350 ps | 337.4 ps at SS | `scripts/check_clock.tcl` in `make own-checks`, r20 |
-| `clk_core` skew | at most 80 ps | 48.3 ps at SS | `scripts/check_clock.tcl`, r20 |
-| Clock pin slew | 60 ps | passes | `signoff` clocks, r12 |
-| Data slew and capacitance | 320 ps, 23.04 fF | 34 pins over at SS (worst 350.1 ps), 9 at TT, 18 at FF; capacitance passes | `signoff` electrical, r20 |
-| Final netlist against the RTL | matches | every item passes (7 of 44,449 points on random cycles) | `signoff` rtl, r20 |
-| Static IR drop per rail | at most 3% | 1.05% worst rail (7.3 mV), at 42.9 mW | `signoff` power and ir, r20 |
-| DRC | clean | clean | `signoff` drc, r20 |
-| LVS and routing | clean | clean | `signoff` lvs and routing, r20 |
-| Cells | about 50,000 planned; at most 100,000 | passes (71,463 cells after synthesis) | `signoff` size, r12 |
+| Hit throughput | 900 M translations/s | hits_per_cycle 1.0, so 900.09 M/s | `signoff` bench and goals |
+| Hit latency | at most 4 cycles | 4 cycles | `signoff` bench |
+| Bench | every run passes | 16 of 16 items | `signoff` bench |
+| Coverage | 90% of lines and branches | passes | `signoff` coverage |
+| `clk_core` and `clk_fab` setup at SS | met | met in func and shift, worst +6.1 ps (TT +198.8, FF +272.8) | `signoff` slack |
+| Hold at SS, TT and FF | met | met; worst +3.1 ps at FF, +13.3 ps at TT, +25.0 ps at SS | `signoff` slack |
+| `clk_core` insertion delay | at most 350 ps | 337.4 ps at SS | `scripts/check_clock.tcl` in `make signoff` |
+| `clk_core` skew | at most 80 ps | 48.7 ps at SS | `scripts/check_clock.tcl` |
+| Clock pin slew | 60 ps | passes | `signoff` clocks |
+| Data slew and capacitance | 320 ps, 23.04 fF | none over at SS; 6 pins at TT (worst 322.1 ps), 27 at FF (worst 337.5 ps); capacitance passes | `signoff` electrical |
+| Final netlist against the RTL | matches | every item passes (7 of 44,449 points on random cycles) | `signoff` rtl |
+| Static IR drop per rail | at most 3% | 1.05% on VDD (7.33 mV), 0.94% on VSS, at 42.9 mW | `signoff` power and ir |
+| DRC | clean | clean | `signoff` drc |
+| LVS and routing | clean | clean | `signoff` lvs and routing |
+| SLVT share | at most 28% | 4.1% | `scripts/check_slvt.tcl` |
+| Grid tracks on M6 and M7 | at most 30% | 16.3% and 29.6% | `scripts/check_grid_tracks.tcl` |
+| Cells | about 50,000 planned; at most 100,000 | passes (71,463 cells after synthesis) | `signoff` size |
 
-The run records are in `runs/`: r07 (`runs/r07_frozen_rtl.rst`) is the last full pass on the frozen RTL, r08
-(`runs/r08_clock_tree.rst`) the clock tree redesign on r07's placement, r09 to r11 (`runs/r09_own_tree.rst`)
-the full pass on the RTL after freeze with that tree, r17 to r20 (`runs/r17_slew_rtl_release.rst`) the slew trials, the rtl check by stage and the run from an empty build folder at 82be539, and r12 to r16 (`runs/r12_port_hold_swaps.rst`) the run
-from an empty build folder with the port hold margin and the two-session threshold swaps, and the trials
-beside it. fakeram's Liberty has a typical view only, so the macro timing at SS and FF rests on it too.
+The run records are in `runs/`. r07 (`runs/r07_frozen_rtl.rst`) is the last full pass on the frozen RTL, and r08
+(`runs/r08_clock_tree.rst`) is the clock tree redesign on r07's placement. r09 to r11 (`runs/r09_own_tree.rst`)
+are the full pass on the RTL after freeze with that tree. r12 to r16 (`runs/r12_port_hold_swaps.rst`) are the
+run from an empty build folder with the port hold margin and the two-session threshold swaps. r17 to r20
+(`runs/r17_slew_rtl_release.rst`) are the slew trials, the rtl check by stage and the run from an empty build
+folder. r21 and r22 (`runs/r21_full_eco.rst`) are the full ECO. fakeram's Liberty has a typical view only, so the
+macro timing at SS and FF rests on it too.
 
 ## What is closed and what is open
 
@@ -52,21 +57,21 @@ at dc2a28c and changed after freeze at dc74566 for the routed timing and electri
 testbench with its reference model, mutants and coverage in CI, the constraints by mode, synthesis, floorplan
 with the frozen die outline, power grid, scan insertion and stitching, the project's own clock tree (gates at the
 centre of their registers, levels by location, trunk from the southwest pin, balanced on global routes), global
-and detailed routing with no overflow and no violation, the post-route ECO by threshold swaps applied in a
-session of their own, fill, GDS, hand-off views, and a whole sign-off run in both modes at every corner with
-timing met.
+and detailed routing with no overflow and no violation, the post-route ECO (buffers and sizing with every wire
+routed again, then threshold swaps), fill, GDS, hand-off views, the integration notes and the grid track note
+(figures from r21 by `make handoff-figures`), and a whole sign-off run in both modes at every corner with timing
+met.
 
 Open:
 
-- Slew (`signoff/pending`): r20 has 34 pins over at SS after the ECO's 19 driver swaps (r18), bound by long
-  wires. Earlier: slew on clock-gate SE pins and test_mode's loads. The global-route stage's incremental
-  reroutes after repair left those nets with long detours, which the detailed router follows. The stage now
-  routes the whole block afresh after its repairs (commit 9e992bd): routed (r16, electrical and slack only),
-  the worst miss falls to 366.1 ps but 51 pins at SS stay over the limit, by at most 46 ps, with timing met.
-- The rtl check failed inside r12's whole run but passes alone on every database of r12, and passed in r20's
-  whole run (r19, r20); why r12's run failed is not known. `make rtl-alone` runs it by itself.
-- The full ECO (`ECO_MOVES=all`, buffers and rerouting) does not route: its detailed route stops on DRT-1231 on
-  pins of nets it did not touch (r14). The default ECO makes threshold swaps only.
+- Slew (`signoff/pending`): 6 pins at TT and 27 at FF over 320 ps in r21, all on scan-enable nets that one
+  `BUFx24_ASAP7_75t_SL` drives to about 100 loads. Their slew reads higher at FF than at SS, so the ECO's repair
+  at a 10% margin left the nets whole. Each net needs a split. Four attempts missed the limit: the fresh global
+  route (r16), a slew repair on it (r17), threshold swaps (r18, r20) and the full ECO (r21). r22, the same ECO
+  with a 20% slew margin, had not finished when release 1.0 was recorded.
+- CI takes about 51 minutes against the 20-minute aim, most of it the placement of the full-size block.
+- The rtl check failed inside r12's whole run, though it passes alone on every database of r12 and passed in
+  the whole runs of r20 and r21. Why r12's run failed is not known. `make rtl-alone` runs it by itself.
 
 The project's own checks stand where `signoff` measures nothing: `scripts/check_clock.tcl` (insertion and skew),
 `scripts/check_slvt.tcl`, `scripts/check_grid_tracks.tcl`, `scripts/check_gds_layers.py`,
@@ -102,7 +107,7 @@ rebuilt from the committed files, and a stage is redone only when the content of
 | `make synth`, `make place`, `make ir` | Synthesis, floorplan to placement, and the IR estimate at placement |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree, global and detailed routing, fill and GDS |
-| `make eco` | Post-route ECO on the routed block: extraction in a session of its own, then threshold swaps for setup (`ECO_MOVES=vt_swap`, the default), listed in one session and applied to the routed block in a second, or repair with buffers and rerouting (`ECO_MOVES=all`, which does not route on this block, r14) |
+| `make eco` | Post-route ECO in two stages: `5_2_eco_route` repairs slew, capacitance, setup and hold with buffers and sizing on the extracted routes and routes every signal net again on the kept guides (`ECO_ROUTE=0` leaves it out); `5_2_eco` applies threshold swaps for setup and slew on the extracted result, every wire kept |
 | `make clock-levels` | Routed clock wire by layer and class, arrival by level, and the insertion budget split, from the final database and the slow SPEF |
 | `make views` | LEF abstract, Liberty and SPEF at SS, TT and FF, netlist and SDC, in `build/iotlb/views` |
 | `make signoff` | Every stage from synthesis to the views, the whole `signoff run`, then the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
