@@ -125,7 +125,47 @@ r22: the same ECO with a 20% slew margin
 r22 runs the same stage on another copy of r20's build folder (``make eco NUM_CORES=8 ECO_SLEW_MARGIN=20``, the
 checkout of commit a270206, not committed as a default). The repair then found 95 slew nets and inserted 86
 buffers in 92 nets, with the same 81 hold buffers. It ran beside r21's sign-off run, so its detailed route was
-slower (first iteration 52,731 violations, second 16,533, third 13,931). R22_STATUS
+slower (first iteration 52,731 violations, second 16,533, third 13,931), and ended with no violation after
+twelve iterations in 6,484 s. The swap stage made 8 slew swaps. The result is worse than r21's, so r21 stays the
+release database and the default margin stays at 10%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (the stage's own report)
+     - r21 (10% margin)
+     - r22 (20% margin)
+   * - Setup at SS
+     - +6.1 ps
+     - +11.5 ps
+   * - Hold at FF
+     - +3.1 ps
+     - +3.2 ps
+   * - Pins over 320 ps at SS
+     - 0
+     - 40, worst 430.6 ps
+   * - Pins over 320 ps at TT
+     - 6, worst 322.1 ps
+     - 40, worst 440.1 ps
+   * - Pins over 320 ps at FF
+     - 27, worst 337.5 ps
+     - 49, worst 459.1 ps
+
+The worst pins at SS are SE pins of ``u_cmd.ctx_asid_q`` and ``u_cmd.ctx_vmid_q`` registers, on nets that the
+repair had split, now driven by new buffers such as ``load_slew11110`` (``BUFx24_ASAP7_75t_SL``, 27 pins):
+
+.. code-block:: text
+
+    u_cmd.ctx_asid_q[243]$_DFF_P_/SE      320.00  430.56 -110.56 (VIOLATED)
+    u_cmd.ctx_vmid_q[241]$_DFF_P_/SE      320.00  430.38 -110.38 (VIOLATED)
+    driver load_slew11110/Y BUFx24_ASAP7_75t_SL net net11099 pins 27
+    driver load_slew752/Y BUFx24_ASAP7_75t_SL net net752 pins 42
+
+The repair sizes a new net on placement estimates, and the router then takes the scan-enable nets of
+``u_cmd``'s context registers on long detours through the band, as in r17 (443 ps on the same pins after a
+split). A wider margin therefore adds splits whose routed slew the repair has not seen. The cause to fix next is
+the routed length of those nets: route the scan-enable tree first (as the clock nets are), or estimate the
+new nets from the incremental global routes before accepting a split. r22's sign-off was not run.
 
 Weaknesses
 ----------
@@ -134,4 +174,5 @@ Weaknesses
   +1.1 ps on the same block (r20). The two timers were not compared path by path.
 - The slew at FF being higher than at SS on the scan-enable nets was read off the reports, not explained from the
   Liberty tables.
-- r22 uses a margin chosen from r21's reports. It is one more try of the same stage, not a different cause.
+- r22 used a margin chosen from r21's reports. It was one more try of the same stage, not a different cause,
+  and it made slew worse.

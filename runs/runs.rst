@@ -262,3 +262,14 @@ did not reach.
      - 0 (router)
      - not read
      - `r21 <r21_full_eco.rst>`_
+   * - r22
+     - a270206, ``ECO_SLEW_MARGIN=20`` (not committed)
+     - ECO (full, then swaps)
+     - +11.5 ps (ECO report)
+     - -
+     - 0
+     - +3.2 ps (ECO report)
+     - -
+     - 0 (router)
+     - -
+     - `r22 <r21_full_eco.rst>`_

@@ -68,7 +68,9 @@ Open:
   `BUFx24_ASAP7_75t_SL` drives to about 100 loads. Their slew reads higher at FF than at SS, so the ECO's repair
   at a 10% margin left the nets whole. Each net needs a split. Four attempts missed the limit: the fresh global
   route (r16), a slew repair on it (r17), threshold swaps (r18, r20) and the full ECO (r21). r22, the same ECO
-  with a 20% slew margin, had not finished when release 1.0 was recorded.
+  with a 20% slew margin, made it worse (40 pins at SS, worst 430.6 ps): the repair's new splits of the
+  scan-enable nets of `u_cmd`'s context registers were routed with long detours that its placement estimates
+  did not show.
 - CI takes about 51 minutes against the 20-minute aim, most of it the placement of the full-size block.
 - The rtl check failed inside r12's whole run, though it passes alone on every database of r12 and passed in
   the whole runs of r20 and r21. Why r12's run failed is not known. `make rtl-alone` runs it by itself.
