@@ -40,6 +40,7 @@ set summary $::env(ECO_SUMMARY)
 file delete $summary
 
 source $::env(SCRIPTS_DIR)/eco_common.tcl
+source $::env(SCRIPTS_DIR)/eco_scan_enable.tcl
 set routed_cells [dict create]
 set routed_masters [dict create]
 foreach inst [$block getInsts] {
@@ -86,6 +87,12 @@ step_done "read the parasitics"
 report_eco "before the ECO"
 step_done "report before the ECO"
 
+# Choose the scan-enable nets to split, on the routed parasitics (eco_scan_enable.tcl)
+if {$eco_moves eq "all"} {
+  set se_chosen [split_select]
+  step_done "choose the scan-enable nets to split"
+}
+
 # Route changed nets globally as they change
 # repair_timing needs the incremental global route on a routed block. Inside it, a threshold swap's nets lose their
 # detailed wires too (r10: 118 nets of 51 swapped cells left open, r11), so vt_swap only
@@ -116,6 +123,13 @@ if {[llength $tie_nets]} {
 }
 
 if {$eco_moves eq "all"} {
+  # Split the chosen scan-enable nets into compact groups, ahead of the repairs
+  set line [split_scan_enable $se_chosen]
+  set stream [open $summary a]
+  puts $stream $line
+  close $stream
+  step_done "split the scan-enable nets"
+
   # Repair slew and capacitance on sign-off's parasitics
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   step_done "repair_design"
