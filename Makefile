@@ -4,7 +4,7 @@ export BUILD ?= build/iotlb
 export NUM_CORES ?= 8
 SIGNOFF_CONFIG := signoff/iotlb.toml
 
-.PHONY: all bench mutants coverage early ci clean rtl-alone
+.PHONY: all bench mutants coverage early ci ci-checks ci-flow clean rtl-alone
 
 all: place
 
@@ -37,7 +37,20 @@ early: $(BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb
 
 # Run what every landing must pass
-ci: bench mutants coverage place early check-floorplan check-floorplan-selftest
+# The sign-off checks and the flow run side by side, the checks on CI_CHECK_CORES threads and
+# the flow on NUM_CORES. One after the other, the local CI run of 6303a20 took 3,099 s, 962 s of it in
+# bench, mutants and coverage.
+CI_CHECK_CORES ?= 6
+
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-checks ci-flow
+
+ci-checks:
+	$(MAKE) --no-print-directory -j 1 bench
+	$(MAKE) --no-print-directory -j 1 mutants coverage NUM_CORES=$(CI_CHECK_CORES)
+
+ci-flow:
+	$(MAKE) --no-print-directory -j 1 place early check-floorplan check-floorplan-selftest
 
 clean:
 	rm -rf $(BUILD)

@@ -104,7 +104,7 @@ rebuilt from the committed files, and a stage is redone only when the content of
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, mutants, coverage, flow through placement, `signoff run --early` on the placed database, and the floorplan check with its self-test. `.ci/run` runs it. |
+| `make ci` | The test command: bench, mutants and coverage (on `CI_CHECK_CORES` threads, 6 by default) beside the flow through placement, `signoff run --early` on the placed database and the floorplan check with its self-test. `.ci/run` runs it. |
 | `make bench` | `signoff run signoff/iotlb.toml --only lock,design,bench` |
 | `make synth`, `make place`, `make ir` | Synthesis, floorplan to placement, and the IR estimate at placement |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
