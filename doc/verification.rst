@@ -365,8 +365,8 @@ What is not checked
 Continuous integration
 ----------------------
 
-``.ci/run`` installs what the checks use and runs ``make ci``: lock, design and bench, mutants, coverage, the flow
-through placement, ``signoff run --early`` on the placed database, and the floorplan check with its self-test.
+``.ci/run`` installs what the checks use and runs ``make ci``: lock, design and bench, mutants and coverage, beside
+them the flow through placement, ``signoff run --early`` on the placed database, and the floorplan check with its self-test.
 The CI run of commit 0719439 took 1,436 s of wall time, against an aim of 20 minutes; about 20 minutes of it is the placement of the full-size block on eight threads (1,226 s in r07), which
 no other CI step repeats. ``.ci/run`` of commit a3df549, in a fresh clone with an empty ``HOME`` on a newly
 started machine, passed in 3,407 s, while an eight-thread flow run (r09) shared the machine: placement took
@@ -376,4 +376,11 @@ takes under load, not on a quiet machine; no quiet run of the current commit was
 and the project's CI of commit 04fe84f passed in 3,062 s. CI therefore takes about 51 minutes against the aim of
 20, and placement of the full-size block is most of it. The bench runs again inside mutants and coverage, since
 each mutant and the coverage build need their own simulation, so nothing was cut.
+
+Since commit dde07a6, ``make ci`` runs the bench, mutants and coverage beside the flow instead of before it, the
+checks on ``CI_CHECK_CORES`` threads (6 by default). ``make ci NUM_CORES=4 CI_CHECK_CORES=3`` in a fresh clone of
+dde07a6 with an empty ``HOME``, beside an eight-thread ECO route (r23), passed in 2,353 s: placement took 1,629 s
+on four threads, synthesis 341 s, and the checks (bench 223 s, mutants 821 s, coverage 256 s) ended while
+placement ran. CI therefore takes about 39 minutes, still twice the aim. Placement is what is left, and more
+threads do not shorten it much: 1,629 s on four threads here against 1,669 s on eight for a3df549.
 

@@ -71,7 +71,8 @@ Open:
   with a 20% slew margin, made it worse (40 pins at SS, worst 430.6 ps): the repair's new splits of the
   scan-enable nets of `u_cmd`'s context registers were routed with long detours that its placement estimates
   did not show.
-- CI takes about 51 minutes against the 20-minute aim, most of it the placement of the full-size block.
+- CI takes about 39 minutes against the 20-minute aim (2,353 s in a local run of dde07a6), most of it the
+  placement of the full-size block, which the bench, mutants and coverage now run beside.
 - The rtl check failed inside r12's whole run, though it passes alone on every database of r12 and passed in
   the whole runs of r20 and r21. Why r12's run failed is not known. `make rtl-alone` runs it by itself.
 
