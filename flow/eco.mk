@@ -14,10 +14,12 @@ ECO_SLEW_MARGIN ?= 10
 # The route stage first splits each scan-enable net whose routed slew at any corner is over
 # ECO_SE_SLEW ps into groups of at most ECO_SE_LOADS loads within ECO_SE_SPAN um (width plus
 # height), each driven by an ECO_SE_BUFFER at its centre, and groups those buffers within
-# ECO_SE_TRUNK_SPAN um (eco_scan_enable.tcl). r21 left 6 pins at TT and 27 at FF over the 320 ps
-# limit on such nets, up to 102 loads on one buffer.
+# ECO_SE_TRUNK_SPAN um (eco_split.tcl). r21 left 6 pins at TT and 27 at FF over the 320 ps
+# limit on such nets, up to 102 loads on one buffer. Other nets of more than ECO_SE_LOADS loads
+# are grouped the same way over ECO_SPLIT_SLEW ps (r23 left a 43-load net at 321.1 ps at FF).
 ECO_SE_PORT ?= scan_en
 ECO_SE_SLEW ?= 200
+ECO_SPLIT_SLEW ?= 280
 ECO_SE_LOADS ?= 16
 ECO_SE_SPAN ?= 40
 ECO_SE_TRUNK_SPAN ?= 120
@@ -44,7 +46,7 @@ else
 ECO_SWAP_INPUT := $(ECO_INPUT)
 endif
 
-ECO_SE_SETTINGS := ECO_SE_PORT=$(ECO_SE_PORT) ECO_SE_SLEW=$(ECO_SE_SLEW) ECO_SE_LOADS=$(ECO_SE_LOADS) \
+ECO_SE_SETTINGS := ECO_SE_PORT=$(ECO_SE_PORT) ECO_SE_SLEW=$(ECO_SE_SLEW) ECO_SPLIT_SLEW=$(ECO_SPLIT_SLEW) ECO_SE_LOADS=$(ECO_SE_LOADS) \
   ECO_SE_SPAN=$(ECO_SE_SPAN) ECO_SE_TRUNK_SPAN=$(ECO_SE_TRUNK_SPAN) ECO_SE_BUFFER=$(ECO_SE_BUFFER)
 ECO_COMMON_SETTINGS := ECO_CORNERS=$(ECO_CORNERS) TNS_END_PERCENT=$(TNS_END_PERCENT)
 ECO_ROUTE_SETTINGS := $(ROUTE_COMMON) $(ECO_COMMON_SETTINGS) ECO_ROUTE_SETUP_MARGIN=$(ECO_ROUTE_SETUP_MARGIN) \
@@ -70,7 +72,7 @@ eco-route: $(ECO_ROUTE_OUTPUT)
 
 $(eval $(call stamp,$(BUILD)/stamps/eco_route.sha,\
   $(ECO_INPUT) $(PNR_SDC) $(PNR_RC_TCL) $(RCX_RULES) $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_SCRIPTS)/eco_common.tcl \
-  $(ROUTE_SCRIPTS)/eco_scan_enable.tcl $(ROUTE_SCRIPTS)/extract.tcl $(PNR_COMMON),$(ECO_ROUTE_SETTINGS)))
+  $(ROUTE_SCRIPTS)/eco_split.tcl $(ROUTE_SCRIPTS)/extract.tcl $(PNR_COMMON),$(ECO_ROUTE_SETTINGS)))
 $(BUILD)/stamps/eco_route.sha: $(ECO_INPUT)
 
 $(eval $(call stamp,$(BUILD)/stamps/eco.sha,\

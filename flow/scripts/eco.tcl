@@ -40,7 +40,7 @@ set summary $::env(ECO_SUMMARY)
 file delete $summary
 
 source $::env(SCRIPTS_DIR)/eco_common.tcl
-source $::env(SCRIPTS_DIR)/eco_scan_enable.tcl
+source $::env(SCRIPTS_DIR)/eco_split.tcl
 set routed_cells [dict create]
 set routed_masters [dict create]
 foreach inst [$block getInsts] {
@@ -87,10 +87,10 @@ step_done "read the parasitics"
 report_eco "before the ECO"
 step_done "report before the ECO"
 
-# Choose the scan-enable nets to split, on the routed parasitics (eco_scan_enable.tcl)
+# Choose the nets to split, on the routed parasitics (eco_split.tcl)
 if {$eco_moves eq "all"} {
   set se_chosen [split_select]
-  step_done "choose the scan-enable nets to split"
+  step_done "choose the nets to split"
 }
 
 # Route changed nets globally as they change
@@ -123,12 +123,12 @@ if {[llength $tie_nets]} {
 }
 
 if {$eco_moves eq "all"} {
-  # Split the chosen scan-enable nets into compact groups, ahead of the repairs
+  # Split the chosen nets into compact groups, ahead of the repairs
   set line [split_scan_enable $se_chosen]
   set stream [open $summary a]
   puts $stream $line
   close $stream
-  step_done "split the scan-enable nets"
+  step_done "split the chosen nets"
 
   # Repair slew and capacitance on sign-off's parasitics
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose

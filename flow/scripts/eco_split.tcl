@@ -1,4 +1,4 @@
-# Split the scan-enable distribution into compact groups (sourced by eco.tcl)
+# Split slow nets into compact groups (sourced by eco.tcl)
 #
 # The tree stage hangs each clock-gate clone's SE pin on its gate's scan-enable net, which
 # placement repaired for the gate alone, so that some nets reach about 100 loads across the
@@ -15,9 +15,16 @@
 # at most ECO_SE_LOADS buffers within ECO_SE_TRUNK_SPAN um a group, until it fits. Short
 # groups keep each load near its driver whatever detour the router takes. scan_en is held
 # constant in every sign-off mode and bounded at 6 ns in the flow's constraints, so the
-# added levels cost no timing that sign-off reads. The nets are chosen in split_select,
-# before the incremental global route starts, and split in split_scan_enable after it, so
-# that the router sees every change.
+# added levels cost no timing that sign-off reads.
+#
+# Other signal nets with more than ECO_SE_LOADS loads are grouped the same way when their
+# worst slew is over ECO_SPLIT_SLEW ps. r23 split the scan-enable nets alone, and the repair
+# at a 10% margin then buffered a 43-load select net on its placement estimate, which routed
+# at 321.1 ps at FF, where each AOI22 input reads 1.4 fF against 0.8 fF at SS. The group
+# buffer adds a stage to those paths, which the setup repair after it sees.
+#
+# The nets are chosen in split_select, before the incremental global route starts, and
+# split in split_scan_enable after it, so that the router sees every change.
 
 # Every net from the port through buffers and inverters, the port's net first
 proc se_tree_nets {port_name} {
@@ -149,21 +156,52 @@ proc se_worst_slew {net} {
   return $worst
 }
 
-# Choose the scan-enable nets over ECO_SE_SLEW, by name
+# Choose the scan-enable nets over ECO_SE_SLEW and the other heavy nets over ECO_SPLIT_SLEW, by name
 proc split_select {} {
   set block [ord::get_db_block]
   set nets [se_tree_nets $::env(ECO_SE_PORT)]
   set chosen {}
   set worst 0.0
+  set tree [dict create]
   foreach net $nets {
+    dict set tree [$net getName] 1
     set slew [se_worst_slew $net]
     set worst [expr {max($worst, $slew)}]
     if {$slew > $::env(ECO_SE_SLEW)} {
       lappend chosen [$net getName]
     }
   }
-  set ::se_select_line [format "Scan-enable nets: %d, worst slew %.1f ps, %d over %s ps chosen for splitting" \
-    [llength $nets] $worst [llength $chosen] $::env(ECO_SE_SLEW)]
+  set se_chosen [llength $chosen]
+
+  # Heavy signal nets: not clock, supply or tie nets, and driven by a cell
+  set heavy 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL} || [dict exists $tree [$net getName]]} {
+      continue
+    }
+    set loads 0
+    set driven 0
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven [expr {![string match TIE* [[[$iterm getInst] getMaster] getName]]}]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+    }
+    if {!$driven || $clocked || $loads <= $::env(ECO_SE_LOADS)} {
+      continue
+    }
+    if {[se_worst_slew $net] > $::env(ECO_SPLIT_SLEW)} {
+      lappend chosen [$net getName]
+      incr heavy
+    }
+  }
+  set ::se_select_line [format "Scan-enable nets: %d, worst slew %.1f ps, %d over %s ps chosen; heavy nets over %s ps chosen: %d" \
+    [llength $nets] $worst $se_chosen $::env(ECO_SE_SLEW) $::env(ECO_SPLIT_SLEW) $heavy]
   puts $::se_select_line
   return $chosen
 }
