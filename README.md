@@ -7,20 +7,21 @@ on its own clock. Configuration, invalidations and syncs arrive as packets on a 
 hardened level, top module `iotlb`, on the ASAP7 kit with the routing stack cut to M1 to M7, at 900 MHz on
 `clk_core` and 750 MHz on `clk_fab`, with ten SRAM macros (eight fakeram_256x128 and two fakeram7_64x256).
 
-![Routed block, release 1.0 (run r21)](runs/pictures/r21_final.png)
+![Routed block, release 1.1 (run r23)](runs/pictures/r23_final.png)
 
-This is release 1.0, built from commit a270206 (run r21). **Release 1.0 is not signed off.** Its whole
-`signoff run` ends SIGNOFF OPEN: 27 checks pass and electrical is open, with 6 pins at TT and 27 at FF over the
-320 ps slew limit (worst 337.5 ps) and none at SS. Timing is met in both modes at SS, TT and FF, and every own
-check passes. r21 took r20's stages, which were built from an empty build folder in a clean checkout (synthesis
-to global route at d77c1a7, detailed route at 82be539), and ran the full ECO, final, views, `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--record` and the own checks in a checkout of a270206 beside the locked limits. Stages up
-to detailed routing kept their content stamps. Because an item is open, `signoff run --release` was not run. The
-die outline set at RTL freeze is 280.368 x 190.080 um (53,292.3 um2).
+This is release 1.1, built from commit 130216f (run r23). **Release 1.1 is not signed off.** Its whole
+`signoff run` ends SIGNOFF OPEN: 27 checks pass and electrical is open, with 2 pins at FF over the 320 ps slew
+limit (worst 321.1 ps) and none at SS or TT. Timing is met in both modes at SS, TT and FF, and every own check
+passes. r23 took r20's stages, which were built from an empty build folder in a clean checkout (synthesis to
+global route at d77c1a7, detailed route at 82be539), and ran the ECO of 130216f, final, GDS, views,
+`signoff run signoff/iotlb.toml -j 7 --record` and `make own-checks` in a checkout of 130216f beside the locked
+limits. Stages up to detailed routing kept their content stamps. Because an item is open, `signoff run --release`
+was not run. Release 1.0 (run r21, commit a270206) left 6 pins at TT and 27 at FF. The die outline set at RTL
+freeze is 280.368 x 190.080 um (53,292.3 um2).
 
 ## Targets against results
 
-Every figure below comes from run r21 (commit a270206) unless the row names another run.
+Every figure below comes from run r23 (commit 130216f) unless the row names another run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -28,14 +29,14 @@ Every figure below comes from run r21 (commit a270206) unless the row names anot
 | Hit latency | at most 4 cycles | 4 cycles | `signoff` bench |
 | Bench | every run passes | 16 of 16 items | `signoff` bench |
 | Coverage | 90% of lines and branches | passes | `signoff` coverage |
-| `clk_core` and `clk_fab` setup at SS | met | met in func and shift, worst +6.1 ps (TT +198.8, FF +272.8) | `signoff` slack |
-| Hold at SS, TT and FF | met | met; worst +3.1 ps at FF, +13.3 ps at TT, +25.0 ps at SS | `signoff` slack |
-| `clk_core` insertion delay | at most 350 ps | 337.4 ps at SS | `scripts/check_clock.tcl` in `make signoff` |
-| `clk_core` skew | at most 80 ps | 48.7 ps at SS | `scripts/check_clock.tcl` |
+| `clk_core` and `clk_fab` setup at SS | met | met in func and shift, worst +10.6 ps (TT +197.4, FF +270.4) | `signoff` slack |
+| Hold at SS, TT and FF | met | met; worst +2.9 ps at FF, +13.4 ps at TT, +24.6 ps at SS | `signoff` slack |
+| `clk_core` insertion delay | at most 350 ps | 340.6 ps at SS | `scripts/check_clock.tcl` in `make signoff` |
+| `clk_core` skew | at most 80 ps | 49.6 ps at SS | `scripts/check_clock.tcl` |
 | Clock pin slew | 60 ps | passes | `signoff` clocks |
-| Data slew and capacitance | 320 ps, 23.04 fF | none over at SS; 6 pins at TT (worst 322.1 ps), 27 at FF (worst 337.5 ps); capacitance passes | `signoff` electrical |
+| Data slew and capacitance | 320 ps, 23.04 fF | none over at SS or TT; 2 pins at FF (worst 321.1 ps); capacitance passes | `signoff` electrical |
 | Final netlist against the RTL | matches | every item passes (7 of 44,449 points on random cycles) | `signoff` rtl |
-| Static IR drop per rail | at most 3% | 1.05% on VDD (7.33 mV), 0.94% on VSS, at 42.9 mW | `signoff` power and ir |
+| Static IR drop per rail | at most 3% | 1.05% on VDD (7.34 mV), 0.94% on VSS (6.59 mV), at 42.9 mW | `signoff` power and ir |
 | DRC | clean | clean | `signoff` drc |
 | LVS and routing | clean | clean | `signoff` lvs and routing |
 | SLVT share | at most 28% | 4.1% | `scripts/check_slvt.tcl` |
@@ -47,7 +48,8 @@ The run records are in `runs/`. r07 (`runs/r07_frozen_rtl.rst`) is the last full
 are the full pass on the RTL after freeze with that tree. r12 to r16 (`runs/r12_port_hold_swaps.rst`) are the
 run from an empty build folder with the port hold margin and the two-session threshold swaps. r17 to r20
 (`runs/r17_slew_rtl_release.rst`) are the slew trials, the rtl check by stage and the run from an empty build
-folder. r21 and r22 (`runs/r21_full_eco.rst`) are the full ECO. fakeram's Liberty has a typical view only, so the
+folder. r21 and r22 (`runs/r21_full_eco.rst`) are the full ECO, and r23 and r24 (`runs/r23_split_nets.rst`)
+split the slow nets by location in it. fakeram's Liberty has a typical view only, so the
 macro timing at SS and FF rests on it too.
 
 ## What is closed and what is open
@@ -59,22 +61,21 @@ with the frozen die outline, power grid, scan insertion and stitching, the proje
 centre of their registers, levels by location, trunk from the southwest pin, balanced on global routes), global
 and detailed routing with no overflow and no violation, the post-route ECO (buffers and sizing with every wire
 routed again, then threshold swaps), fill, GDS, hand-off views, the integration notes and the grid track note
-(figures from r21 by `make handoff-figures`), and a whole sign-off run in both modes at every corner with timing
+(figures from r23 by `make handoff-figures`), and a whole sign-off run in both modes at every corner with timing
 met.
 
 Open:
 
-- Slew (`signoff/pending`): 6 pins at TT and 27 at FF over 320 ps in r21, all on scan-enable nets that one
-  `BUFx24_ASAP7_75t_SL` drives to about 100 loads. Their slew reads higher at FF than at SS, so the ECO's repair
-  at a 10% margin left the nets whole. Each net needs a split. Four attempts missed the limit: the fresh global
-  route (r16), a slew repair on it (r17), threshold swaps (r18, r20) and the full ECO (r21). r22, the same ECO
-  with a 20% slew margin, made it worse (40 pins at SS, worst 430.6 ps): the repair's new splits of the
-  scan-enable nets of `u_cmd`'s context registers were routed with long detours that its placement estimates
-  did not show.
+- Slew (`signoff/pending`): 2 pins at FF over 320 ps in r23 (worst 321.1 ps), both AOI22 inputs on a 43-load
+  select net that the ECO's repair buffered on its placement estimate. The ECO now splits every scan-enable net
+  over 200 ps by location first, which cleared r21's 33 pins on those nets. Slew reads higher at FF than at SS
+  because the cells' input capacitance is about a fifth higher in the FF Liberty. Earlier attempts: the fresh
+  global route (r16), a slew repair on it (r17), threshold swaps (r18, r20), the full ECO (r21) and the same at
+  a 20% margin (r22, worse). r24 groups heavy nets over 280 ps the same way.
 - CI takes about 39 minutes against the 20-minute aim (2,353 s in a local run of dde07a6), most of it the
   placement of the full-size block, which the bench, mutants and coverage now run beside.
 - The rtl check failed inside r12's whole run, though it passes alone on every database of r12 and passed in
-  the whole runs of r20 and r21. Why r12's run failed is not known. `make rtl-alone` runs it by itself.
+  the whole runs of r20, r21 and r23. Why r12's run failed is not known. `make rtl-alone` runs it by itself.
 
 The project's own checks stand where `signoff` measures nothing: `scripts/check_clock.tcl` (insertion and skew),
 `scripts/check_slvt.tcl`, `scripts/check_grid_tracks.tcl`, `scripts/check_gds_layers.py`,
@@ -110,7 +111,7 @@ rebuilt from the committed files, and a stage is redone only when the content of
 | `make synth`, `make place`, `make ir` | Synthesis, floorplan to placement, and the IR estimate at placement |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree, global and detailed routing, fill and GDS |
-| `make eco` | Post-route ECO in two stages: `5_2_eco_route` repairs slew, capacitance, setup and hold with buffers and sizing on the extracted routes and routes every signal net again on the kept guides (`ECO_ROUTE=0` leaves it out); `5_2_eco` applies threshold swaps for setup and slew on the extracted result, every wire kept |
+| `make eco` | Post-route ECO in two stages: `5_2_eco_route` splits slow scan-enable and heavy nets into groups by location, repairs slew, capacitance, setup and hold with buffers and sizing on the extracted routes and routes every signal net again on the kept guides (`ECO_ROUTE=0` leaves it out); `5_2_eco` applies threshold swaps for setup and slew on the extracted result, every wire kept |
 | `make clock-levels` | Routed clock wire by layer and class, arrival by level, and the insertion budget split, from the final database and the slow SPEF |
 | `make views` | LEF abstract, Liberty and SPEF at SS, TT and FF, netlist and SDC, in `build/iotlb/views` |
 | `make signoff` | Every stage from synthesis to the views, the whole `signoff run`, then the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
