@@ -133,8 +133,63 @@ r24 runs ``make eco`` the same way on another copy of r21's build folder, in a c
     [INFO RSZ-0034] Found 20 slew violations.          (repair_design, 10% margin; r23: 28)
 
 The setup repair that follows read the same three endpoints under its 10 ps margin as in r23 and made the same 13
-threshold swaps.
-Its detailed route was still running when this record was written.
+threshold swaps, and the hold repair inserted the same 81 buffers. The detailed route took 5,362 s, beside r23's
+sign-off run, and ended with no violation (52,535, 16,108, 13,393, 1,248, 172, 43, 12, 8, 7, 7, 0). The swap
+stage made one setup swap (``_113143_`` to ``NAND2x2_ASAP7_75t_SL``) and none for slew. Its report, on the
+extracted routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (the stage's own report)
+     - r23
+     - r24
+   * - Setup at SS
+     - +10.6 ps
+     - +20.4 ps
+   * - Hold at FF
+     - +2.9 ps
+     - +2.9 ps
+   * - Pins over 320 ps at SS, TT and FF
+     - 0, 0 and 2 (worst 321.1 ps)
+     - 0, 0 and 0
+   * - Cells after the ECO
+     - 84,618
+     - 84,654
+
+The first sign-off run of r24 (``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in the checkout of 3c8a5ed) was
+stopped after 16 minutes. Its electrical check passed every slew and capacitance item and failed on the pending
+list alone, because nothing failed under the electrical row any more. Commit b684be9 empties the list, and the
+whole run was then started again in a checkout of b684be9 (``signoff run signoff/iotlb.toml -j 7 --record``,
+with ``make own-checks`` beside it). The flow files of the two commits are the same, so every stamp held. The
+run took 3,313 s and failed on rtl alone:
+
+.. code-block:: text
+
+    PASS  electrical   13 of 13 items passed, 1320 s
+    PASS  slack        36 of 36 items passed, 1338 s
+    PASS  gatesim      24 of 24 items passed, 2312 s
+    FAIL  rtl          4 of 6 items passed, 3187 s
+            fail outputs: 2 of 136 outputs differ from the RTL: cpl_data[30], cpl_data[31]
+            fail registers: 682 of 14136 registers' next states differ from the RTL: u_walk_port.u_response_fifo.u_rd_gray_sync.stage1_q, u_fill.leaf_ways[0] ...
+            note: 129 registers of the RTL have no partner: u_fill.pointer_q[41][0], u_fill.pointer_q[42][0] ...
+            note: 108 registers of the final netlist have no partner: _078290_, _078291_, _078292_ ...
+    SIGNOFF FAIL iotlb (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +20.4 ps at SS, +199.6 ps at TT and +270.2 ps at FF; hold +24.2 ps at SS, +13.1 ps at TT and +2.9 ps at
+FF (shift setup +819.8 ps). No pin is over the slew limit at any corner. Every own check passed (insertion
+336.5 ps, skew 48.2 ps, SLVT 4.1%, M6 16.3%, M7 29.6%, scan shift, reset sims).
+
+The rtl failure is not understood. r23's netlist, from the same stages without the 8 heavy-net splits, passed the
+check (14,226 of 14,233 registers proved). On r24 the check paired 97 fewer registers and left 108 of the
+netlist's without a partner, under names that synthesis gave them, while gatesim (the bench on the final
+netlist), equiv and lvs passed on the same database. The split only inserts buffers between a driver and its
+loads. r12's whole run failed the same check on a database where it passed run alone. The next step is
+``make rtl-alone`` on r24's database, then a look at the unpaired registers. Until the check passes, r23 stays
+the release database and r24's figures are not recorded in ``runs/signoff.csv``.
+
+.. image:: pictures/r24_final.png
+   :width: 640
 
 Weaknesses
 ----------
@@ -144,5 +199,6 @@ Weaknesses
   the extracted figure.
 - The tree stage still hangs each gate clone's SE pin on its gate's net. The ECO mends the nets it finds slow,
   but the cause upstream is not changed.
-- r23's sign-off ran on seven threads by hand, not through ``make signoff``, so that r24's ECO route could run
-  beside it. The checks it runs are the same.
+- r23's and r24's sign-off runs ran on seven threads by hand, not through ``make signoff``, so that another run
+  could go beside them. The checks they run are the same.
+- r24's rtl failure is not explained, and r24's sign-off was not repeated, nor its rtl check run alone.

@@ -275,7 +275,7 @@ did not reach.
      - `r22 <r21_full_eco.rst>`_
    * - r23
      - 130216f (ECO with the scan-enable split), r20's stages to detailed route
-     - sign-off, release 1.1
+     - sign-off
      - +10.6 ps (sign-off)
      - met (sign-off)
      - 0
@@ -284,3 +284,14 @@ did not reach.
      - 0 (router)
      - not read
      - `r23 <r23_split_nets.rst>`_
+   * - r24
+     - 3c8a5ed (ECO with the heavy-net split), r20's stages to detailed route
+     - sign-off FAIL (rtl only)
+     - +20.4 ps (sign-off)
+     - met (sign-off)
+     - 0
+     - met (sign-off, +2.9 ps)
+     - 0
+     - 0 (router)
+     - not read
+     - `r24 <r23_split_nets.rst>`_

@@ -69,9 +69,12 @@ Open:
 - Slew (`signoff/pending`): 2 pins at FF over 320 ps in r23 (worst 321.1 ps), both AOI22 inputs on a 43-load
   select net that the ECO's repair buffered on its placement estimate. The ECO now splits every scan-enable net
   over 200 ps by location first, which cleared r21's 33 pins on those nets. Slew reads higher at FF than at SS
-  because the cells' input capacitance is about a fifth higher in the FF Liberty. Earlier attempts: the fresh
-  global route (r16), a slew repair on it (r17), threshold swaps (r18, r20), the full ECO (r21) and the same at
-  a 20% margin (r22, worse). r24 groups heavy nets over 280 ps the same way.
+  because the cells' input capacitance is about a fifth higher in the FF Liberty. r24, whose ECO also splits
+  heavy nets over 280 ps (commit 3c8a5ed, the current flow), has no slew miss at any corner, and its sign-off
+  passes every check but rtl.
+- RTL comparison (`signoff/pending`): in r24's whole run the rtl check found 2 outputs and 682 registers that
+  differ and left 108 of the netlist's registers without a partner, while gatesim, equiv and lvs passed on the
+  same netlist. It is not yet understood, nor run alone on r24. r23 therefore stays the release database.
 - CI takes about 39 minutes against the 20-minute aim (2,353 s in a local run of dde07a6), most of it the
   placement of the full-size block, which the bench, mutants and coverage now run beside.
 - The rtl check failed inside r12's whole run, though it passes alone on every database of r12 and passed in
