@@ -12,7 +12,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Leave scan_en free
-# Placement and repair then time the scan shift paths too, at the functional periods, which cover the shift mode's. The sign-off modes hold scan_en by case analysis.
+# Placement and repair then time the scan shift paths too, at the functional periods, which cover the shift mode's. The sign-off func mode holds scan_en low by case analysis, and the shift mode times it from the port.
 
 # Hold test_mode off
 # It only selects the reset bypass, which the shift mode bounds at 10 ns. Timed here from the port at 1111 ps it would force a reset tree far faster than either mode needs.
@@ -86,8 +86,8 @@ set_output_delay {*}$fab -min 0 [get_ports {scan_out[8]}]
 # Scan enable
 # scan_en changes only in shift, where both clocks run at 10 ns and its budget is 40% of that. Timed at the
 # functional periods its 15,000 loads forced a 2.5 ns buffer chain onto every functional path, so bound it here by
-# the shift figure instead: 10 ns less the 4 ns outside the block. The sign-off modes hold it by case analysis in
-# func and time it at 10 ns in shift.
+# the shift figure instead: 10 ns less the 4 ns outside the block. The sign-off func mode holds it low by case
+# analysis, and the shift mode leaves it free and times it at 10 ns against both clocks.
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 # Bound scan_en at the shift mode's 6 ns, as the comment above explains.

@@ -99,6 +99,7 @@ module iotlb_cmd
   logic [35:0] result_s2_root_q;
   logic        result_ctx_hit_q;
   logic [35:0] result_s1_root_q;
+  logic        table_write;
   logic        vm_hit;
   logic [35:0] vm_root;
   logic        ctx_hit;
@@ -159,7 +160,9 @@ module iotlb_cmd
             sync_q <= SYNC_SWEEP;
             state_q <= CMD_SYNC;
           end else if ((first_opcode == OP_VM_SET) || (first_opcode == OP_CTX_SET)) begin
-            state_q <= CMD_FIRST;
+            if (table_write) begin
+              state_q <= CMD_FIRST;
+            end
           end else if (!inv_q.valid) begin
             inv_q.valid <= 1'b1;
             inv_q.kind <= (first_opcode == OP_INV_S1) ? INV_KIND_S1
@@ -232,12 +235,17 @@ module iotlb_cmd
     end
   end
 
+  // Write the tables only on an edge that registers no key match, so that the match and the root of one lookup
+  // come from one state of the tables: a lookup's matches are registered on the edge after lookup_valid_q rises,
+  // and its root is read in the cycle after that.
+  assign table_write = ~lookup_valid_q;
+
   // write the tables
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vm_valid_q <= '0;
       ctx_valid_q <= '0;
-    end else if (state_q == CMD_EXEC) begin
+    end else if ((state_q == CMD_EXEC) & table_write) begin
       if (first_opcode == OP_VM_SET) begin
         vm_valid_q[first_q[51:48]] <= first_q[32];
         vm_vmid_q[first_q[51:48]] <= first_q[15:0];

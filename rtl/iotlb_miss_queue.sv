@@ -442,8 +442,8 @@ module iotlb_miss_queue #(
 
   assign answer_hold = answer_live & ~answer_taken & (answer_wait_q == 4'd15);
 
-  // Release a walk once its last entry is answered. A blocked walk is aborted instead, so it is not released and
-  // the idle copy stays equal to the walk state.
+  // Release a walk once its last entry is answered, blocked or not: the walk context lets the release win over an
+  // abort in ST_ANSWER, so a walk with no entry left never restarts and the idle copy stays equal to the walk state.
   always_comb begin
     for (int walk = 0; walk < WALKS; walk++) begin
       walk_has_entry[walk] = 1'b0;
@@ -452,7 +452,7 @@ module iotlb_miss_queue #(
           walk_has_entry[walk] = 1'b1;
         end
       end
-      walk_release[walk] = walk_answering[walk] & ~walk_blocked[walk] & ~walk_has_entry[walk]
+      walk_release[walk] = walk_answering[walk] & ~walk_has_entry[walk]
                          & ~(answer_valid_q & (answer_walk_q == 4'(walk)))
                          & ~walk_hit[walk];
     end

@@ -108,6 +108,7 @@ module iotlb_walk_cache
   logic             s1_accept;
   logic             s1_commit;
   logic [1:0]       s1_fill_way;
+  logic [1:0]       s1_fill_way_q;
 
   // stage-2 fill
   fill_state_t      s2_state_q;
@@ -123,6 +124,7 @@ module iotlb_walk_cache
   logic             s2_accept;
   logic             s2_commit;
   logic [1:0]       s2_fill_way;
+  logic [1:0]       s2_fill_way_q;
 
   // probe register
   logic        probe_valid_q;
@@ -517,9 +519,19 @@ module iotlb_walk_cache
   assign visit_s2_match = s2_cmp_match_q;
   assign visit_s2_block = s2_cmp_block_q;
 
-  // pick the way to fill
-  assign s1_fill_way = ~s1_cmp_valid_q[0] ? 2'b01 : (~s1_cmp_valid_q[1] ? 2'b10 : {s1_victim_q, ~s1_victim_q});
-  assign s2_fill_way = ~s2_cmp_valid_q[0] ? 2'b01 : (~s2_cmp_valid_q[1] ? 2'b10 : {s2_victim_q, ~s2_victim_q});
+  // Pick the way to fill from the valid bits of the fill's own compare, and keep it until the write: the compare
+  // registers reload on every clock, and the write comes one or more cycles after the compare.
+  always_ff @(posedge clk) begin
+    if ((s1_state_q == FILL_WAIT) && (s1_cmp_op_q == OP_FILL)) begin
+      s1_fill_way_q <= ~s1_cmp_valid_q[0] ? 2'b01 : (~s1_cmp_valid_q[1] ? 2'b10 : {s1_victim_q, ~s1_victim_q});
+    end
+    if ((s2_state_q == FILL_WAIT) && (s2_cmp_op_q == OP_FILL)) begin
+      s2_fill_way_q <= ~s2_cmp_valid_q[0] ? 2'b01 : (~s2_cmp_valid_q[1] ? 2'b10 : {s2_victim_q, ~s2_victim_q});
+    end
+  end
+
+  assign s1_fill_way = s1_fill_way_q;
+  assign s2_fill_way = s2_fill_way_q;
 
   // stage-1 fill: mark the bitmap, read the set, write if absent
   always_ff @(posedge clk) begin

@@ -185,7 +185,9 @@ module iotlb_walk_context
   assign s1_leaf_ipa = merge_page(desc_addr, s1_leaf_size, va_q);
 
   assign read_arrived = (read_q == RD_OUT) & read_done;
-  assign start_abort = blocked & (state_q != ST_IDLE) & (state_q != ST_ABORT);
+  // A walk that the miss queue releases in ST_ANSWER has no request left, so the release wins over an abort there.
+  assign start_abort = blocked & (state_q != ST_IDLE) & (state_q != ST_ABORT)
+                     & ~((state_q == ST_ANSWER) & release_walk);
   assign rec_last = rec_count_q - 3'd1;
 
   // the walk moves on to another fabric read
