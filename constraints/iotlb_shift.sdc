@@ -11,10 +11,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold the test inputs on
-# Shift mode moves every chain by one bit per clock, so every flop captures its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-# Shift mode passes the reset pins around both synchronisers.
+# Hold test_mode on
+# Shift mode passes the reset pins around both synchronisers. scan_en is left free, so that its paths to the SE pins
+# of every scan flop and clock gate are timed, and the scan and functional inputs of each flop are both timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # Port drive and load
@@ -79,6 +78,11 @@ set_input_delay {*}$core -max $core_budget $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 set_input_delay {*}$fab -max $fab_budget -add_delay $test_inputs
 set_input_delay {*}$fab -min 0 -add_delay $test_inputs
+# Drop the timing of scan_en against the other domain's clock. The tester changes it against both shift clocks, and
+# each domain's SE pins are timed against their own clock's budget above.
+set_false_path -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
+# Drop the clk_core reference at the clk_fab SE pins for the same reason.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
 
 # Asynchronous resets
 set_input_delay {*}$core -max $core_budget [get_ports rst_core_n]

@@ -247,9 +247,11 @@ check-gds-layers-selftest:
 own-checks-selftest: check-clock-selftest check-slvt-selftest check-grid-tracks-selftest check-gds-layers-selftest
 
 # Every stage from synthesis to the views, then sign-off and the own checks
-# The target fails where an own check fails. The verdict of signoff is printed as it stands.
+# The own checks run whatever the verdict, and the target then fails if signoff run or an own check failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(VIEW_FILES) $(BUILD)/6_final.gds
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff-full || status=$$?; \
-	echo "signoff: signoff run ended with status $$status, report in build/signoff-full"
-	@$(MAKE) --no-print-directory own-checks
+	echo "signoff: signoff run ended with status $$status, report in build/signoff-full"; \
+	own=0; $(MAKE) --no-print-directory own-checks || own=$$?; \
+	echo "signoff: own checks ended with status $$own"; \
+	test $$status -eq 0 && test $$own -eq 0
