@@ -3339,6 +3339,379 @@ module iotlb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // sweep_cost: sweep and walk answer timing, with and without a stream of hits
+
+  task automatic test_sweep_cost();
+    vm_env     a;
+    vm_env     b;
+    ctx_env    a1;
+    ctx_env    a2;
+    ctx_env    b1;
+    page_ref   pool[$];
+    page_ref   few[$];
+    page_ref   full[$];
+    page_ref   block[$];
+    page_ref   fourth[$];
+    page_ref   walkers[$];
+    bit [63:0] walker_leaf[$];
+    bit        pool_set[256];
+    bit [47:0] s2_block;
+    bit [47:0] s2_page;
+    string     cases[$];
+    longint    figure[string];
+    bit        monitor;
+    longint    fab_answer_at[bit [63:0]];
+
+    a = make_vm(0, 16'h0A11);
+    b = make_vm(1, 16'h0B22);
+    a1 = make_ctx(a, 0, 16'h0001);
+    a2 = make_ctx(a, 1, 16'h0002);
+    b1 = make_ctx(b, 2, 16'h0001);
+
+    // build the hit stream from 16 pages of VM B, one in each of 16 sets
+    for (int n = 0; n < 16; n++) begin
+      bit [47:0] va;
+      va = 48'h0000_5000_0000 + 48'(n) * 48'h1_1000;
+      void'(map_page(b1, va, 3'b111, 3'b111, 0));
+      pool.push_back(page_of(b1, va));
+      pool_set[va[19:12]] = 1'b1;
+    end
+
+    // map a few entries of ASID 1 in sets 0 to 15
+    for (int n = 0; n < 16; n++) begin
+      bit [47:0] va;
+      va = 48'h0000_1000_0000 + 48'(n) * 48'h1000;
+      void'(map_page(a1, va, 3'b111, 3'b111, 0));
+      few.push_back(page_of(a1, va));
+    end
+
+    // One 1 GiB stage-2 block of VM A carries both the full cache and the 768 translations. Stage 1 maps
+    // 4 KiB pages into it, so every entry is 4 KiB and two VAs of one set never share an entry.
+    s2_block = model.alloc_ipa(1);
+    map_s2(a, s2_block, 1, model.random_pa(1), 3'b111);
+    s2_page = s2_block + 48'h2005_5000;
+
+    // fill every way that the hit stream leaves free
+    for (int k = 0; k < 4; k++)
+      for (int set = 0; set < 256; set++) begin
+        bit [47:0] va;
+        if (k == 3 && pool_set[set])
+          continue;
+        va = 48'h0000_8000_0000 + 48'(k) * 48'h10_0000 + 48'(set) * 48'h1000;
+        map_s1(a1, va, 3, s2_block + 48'(k) * 48'h10_0000 + 48'(set) * 48'h1000, 3'b111, 0);
+        full.push_back(page_of(a1, va));
+      end
+
+    // Map 768 translations through the block, three in every set. Their final IPAs cover every IPA[19:12], so the
+    // stage-2 walk cache flags every set and the first pass of the INV_S2 visits all 256 sets, as the second
+    // does through the 1 GiB bucket row.
+    for (int n = 0; n < 768; n++) begin
+      bit [47:0] va;
+      va = 48'h0000_9000_0000 + 48'(n) * 48'h1000;
+      map_s1(a2, va, 3, s2_block + 48'h2000_0000 + 48'(n) * 48'h1000, 3'b111, 0);
+      block.push_back(page_of(a2, va));
+    end
+
+    // fill the fourth way with VM B where the hit stream leaves it free
+    for (int set = 0; set < 256; set++) begin
+      bit [47:0] va;
+      if (pool_set[set])
+        continue;
+      va = 48'h0000_5400_0000 + 48'(set) * 48'h1000;
+      void'(map_page(b1, va, 3'b111, 3'b111, 0));
+      fourth.push_back(page_of(b1, va));
+    end
+
+    // map four runs of 48 walk pages, each run in sets of its own
+    for (int n = 0; n < 4 * 48; n++) begin
+      bit [47:0] va;
+      bit [47:0] ipa;
+      va = 48'h0000_5800_0000 + 48'((n / 48) * 64 + n % 48) * 48'h1000;
+      ipa = map_page(b1, va, 3'b111, 3'b111, 0);
+      walkers.push_back(page_of(b1, va));
+      walker_leaf.push_back(model.peek(s2_desc(b, ipa, 3)));
+    end
+
+    power_on();
+    configure("sweep_cost configuration");
+    foreach (pool[i])
+      void'(request(pool[i].vmid, pool[i].asid, pool[i].va));
+    wait_idle(4000, "hit stream warm");
+    $display("PHASE hit stream of %0d pages warm at cycle %0d", pool.size(), core_cycle);
+
+    // Each case runs with the hit stream and then without it. The stream reaches only VM B, so the sweep
+    // meets no fill or walk. Visits and matched sets follow from how the case is built.
+    cases = '{"one_va_1_set", "one_va_4_sets", "one_asid_none", "one_asid_few", "all_asid_full", "s2_vm_full",
+              "s2_page_768", "s2_page_full"};
+    foreach (cases[i])
+      for (int pass = 0; pass < 2; pass++) begin
+        bit        hits;
+        string     mode;
+        page_ref   warm[$];
+        int        visits;
+        int        matched;
+        int        inv_id;
+        bit [23:0] token;
+        longint    reads_before;
+        longint    missed;
+        longint    closed[$];
+        int        gaps[int];
+        string     gap_text;
+        longint    window;
+        longint    accepted;
+        longint    from_inv;
+        longint    from_sync;
+        int        e;
+
+        e = errors;
+        hits = pass == 0;
+        mode = hits ? "hits" : "no_hits";
+
+        // fill what the case invalidates
+        case (cases[i])
+          "one_asid_few":  warm = few;
+          "all_asid_full": warm = full;
+          "s2_vm_full":    warm = full;
+          "s2_page_768":   warm = block;
+          "s2_page_full": begin
+            warm = block;
+            foreach (fourth[k])
+              warm.push_back(fourth[k]);
+          end
+          default:         warm.delete();
+        endcase
+        foreach (warm[k])
+          void'(request(warm[k].vmid, warm[k].asid, warm[k].va));
+        wait_idle(60000, {cases[i], " fill"});
+
+        // A second pass that reads the fabric shows that the cache did not hold every page.
+        reads_before = reads_total;
+        foreach (warm[k])
+          void'(request(warm[k].vmid, warm[k].asid, warm[k].va));
+        foreach (pool[k])
+          void'(request(pool[k].vmid, pool[k].asid, pool[k].va));
+        wait_idle(6000, {cases[i], " fill check"});
+        missed = reads_total - reads_before;
+        if (missed != 0)
+          $display("NOTE %s: %0d fabric reads on the second pass over the cached pages", cases[i], missed);
+
+        case (cases[i])
+          "one_va_1_set": begin
+            visits = 1;
+            matched = 0;
+          end
+          "one_va_4_sets": begin
+            visits = 4;
+            matched = 0;
+          end
+          "one_asid_none": begin
+            visits = 256;
+            matched = 0;
+          end
+          "one_asid_few": begin
+            visits = 256;
+            matched = few.size();
+          end
+          "all_asid_full", "s2_vm_full": begin
+            visits = 256;
+            matched = 256;
+          end
+          default: begin
+            visits = 512;
+            matched = 256;
+          end
+        endcase
+
+        // start the stream, then the invalidation and its SYNC
+        traffic_pool = pool;
+        traffic_pct = hits ? 100 : 0;
+        wait_core(64);
+        reads_before = reads_total;
+        case (cases[i])
+          "one_va_1_set":  inv_id = inv_s1(a.vmid, a2.asid, 1'b0, 1'b0, 48'h0000_0000_0000);
+          "one_va_4_sets": inv_id = inv_s1(a.vmid, a2.asid, 1'b0, 1'b0, 48'h0000_C040_1000);
+          "one_asid_none": inv_id = inv_s1(a.vmid, a2.asid, 1'b0, 1'b1, 48'h0);
+          "one_asid_few":  inv_id = inv_s1(a.vmid, a1.asid, 1'b0, 1'b1, 48'h0);
+          "all_asid_full": inv_id = inv_s1(a.vmid, 16'h0, 1'b1, 1'b1, 48'h0);
+          "s2_vm_full":    inv_id = inv_s2_vm(a.vmid);
+          default:         inv_id = inv_s2(a.vmid, s2_page);
+        endcase
+        token = sync();
+
+        // Sample on the falling edge, where xlt_req_ready holds its value for the coming rising edge.
+        window = 0;
+        accepted = 0;
+        while (!sync_done_cycle.exists(token) && window < 40000) begin
+          @(negedge clk_core);
+          if (!packet_done_cycle.exists(inv_id))
+            continue;
+          window++;
+          if (!xlt_req_ready)
+            closed.push_back(window);
+          else if (xlt_req_valid)
+            accepted++;
+        end
+        traffic_pct = 0;
+        if (!sync_done_cycle.exists(token)) begin
+          fail($sformatf("%s %s: SYNC not complete %0d cycles after the invalidation", cases[i], mode, window));
+          continue;
+        end
+        wait_idle(4000, {cases[i], " drain"});
+        if (reads_total != reads_before)
+          $display("NOTE %s %s: %0d fabric reads during the sweep, so a walk competed", cases[i], mode,
+                   reads_total - reads_before);
+
+        // report the case
+        from_inv = sync_done_cycle[token] - packet_done_cycle[inv_id];
+        from_sync = sync_done_cycle[token] - sync_accept_cycle[token];
+        figure[{cases[i], ".", mode, ".from_inv"}] = from_inv;
+        figure[{cases[i], ".", mode, ".from_sync"}] = from_sync;
+        figure[{cases[i], ".", mode, ".closed"}] = closed.size();
+        for (int k = 1; k < closed.size(); k++) begin
+          int gap;
+          gap = int'(closed[k] - closed[k - 1]);
+          gaps[gap] = gaps.exists(gap) ? gaps[gap] + 1 : 1;
+        end
+        gap_text = "";
+        foreach (gaps[gap])
+          gap_text = {gap_text, $sformatf(" %0d x%0d", gap, gaps[gap])};
+        $display("RESULT %s %s: INV to SYNC done %0d cycles, SYNC accepted to done %0d cycles (%0d visits, %0d with a match)",
+                 cases[i], mode, from_inv, from_sync, visits, matched);
+        if (hits)
+          $display("RESULT %s %s: xlt_req_ready low %0d cycles (%0.2f a visit, %0d expected at one a leaf access), %0d hits accepted in %0d cycles",
+                   cases[i], mode, closed.size(), real'(closed.size()) / real'(visits), visits + matched, accepted,
+                   window);
+        if (hits && gap_text != "")
+          $display("RESULT %s %s: cycles between closed cycles:%s", cases[i], mode, gap_text);
+        if (hits && accepted + closed.size() != window)
+          $display("NOTE %s %s: %0d cycles neither accepted a hit nor were closed", cases[i], mode,
+                   window - accepted - closed.size());
+        case_result({"sweep_cost ", cases[i], " ", mode}, e);
+      end
+
+    // derive the cost of a visited set from cases that differ only in visits or matches
+    for (int pass = 0; pass < 2; pass++) begin
+      string mode;
+      real   one_set;
+      real   slope;
+      real   match_extra;
+      mode = pass == 0 ? "hits" : "no_hits";
+      one_set = real'(figure[{"one_va_4_sets.", mode, ".from_inv"}]
+                      - figure[{"one_va_1_set.", mode, ".from_inv"}]) / 3.0;
+      slope = real'(figure[{"one_asid_none.", mode, ".from_inv"}]
+                    - figure[{"one_va_1_set.", mode, ".from_inv"}]) / 255.0;
+      match_extra = real'(figure[{"all_asid_full.", mode, ".from_inv"}]
+                          - figure[{"one_asid_none.", mode, ".from_inv"}]) / 256.0;
+      $display("RESULT per visited set %s: %0.2f cycles with no match (4 sets against 1, in one group), %0.2f over 255 more sets in 16 groups",
+               mode, one_set, slope);
+      $display("RESULT per visited set %s: %0.2f cycles more with a match (256 matched sets against none), so %0.2f with a match",
+               mode, match_extra, one_set + match_extra);
+    end
+
+    // time walk answers from the fabric's answer to the walk's last read
+    $display("PHASE walk answers at cycle %0d", core_cycle);
+    monitor = 1'b1;
+    fork
+      while (monitor) begin
+        @(posedge clk_fab);
+        if (walk_rsp_valid && walk_rsp_ready && fab_answer_at.exists(walk_rsp_data) && fab_answer_at[walk_rsp_data] < 0)
+          fab_answer_at[walk_rsp_data] = core_cycle;
+      end
+    join_none
+
+    for (int pass = 0; pass < 4; pass++) begin
+      bit        hits;
+      int        burst;
+      string     mode;
+      longint    lowest;
+      longint    highest;
+      longint    total;
+      int        count;
+      int        patterns[string];
+      int        e;
+
+      e = errors;
+      hits = pass % 2 == 0;
+      burst = pass < 2 ? 1 : 6;
+      mode = {hits ? "hits" : "no_hits", burst == 1 ? " one walk at a time" : " six walks at once"};
+      lowest = 1 << 30;
+      highest = 0;
+      total = 0;
+      count = 0;
+      traffic_pool = pool;
+      traffic_pct = hits ? 100 : 0;
+      wait_core(64);
+
+      for (int round = 0; round < 48 / burst; round++) begin
+        longint    serial[$];
+        bit [63:0] leaf[$];
+        longint    closed[$];
+        bit        done;
+        int        n;
+
+        // Every page is new, so each walk reads its final IPA's stage-2 leaf last.
+        for (int k = 0; k < burst; k++) begin
+          int w;
+          w = pass * 48 + round * burst + k;
+          leaf.push_back(walker_leaf[w]);
+          fab_answer_at[leaf[k]] = -1;
+          serial.push_back(request(walkers[w].vmid, walkers[w].asid, walkers[w].va));
+        end
+
+        done = 1'b0;
+        n = 0;
+        while (!done && n < 4000) begin
+          @(negedge clk_core);
+          n++;
+          if (burst == 1 && fab_answer_at[leaf[0]] >= 0 && !answers.exists(serial[0]) && !xlt_req_ready)
+            closed.push_back(core_cycle - fab_answer_at[leaf[0]]);
+          done = 1'b1;
+          foreach (serial[k])
+            if (!answers.exists(serial[k]))
+              done = 1'b0;
+        end
+        if (!done) begin
+          fail($sformatf("walk answers %s: no response within %0d cycles", mode, n));
+          break;
+        end
+
+        foreach (serial[k]) begin
+          longint latency;
+          if (fab_answer_at[leaf[k]] < 0) begin
+            $display("NOTE walk answers %s: no fabric answer seen for the last read of walk %0d", mode, k);
+            continue;
+          end
+          latency = answered_at[serial[k]] - fab_answer_at[leaf[k]];
+          lowest = latency < lowest ? latency : lowest;
+          highest = latency > highest ? latency : highest;
+          total += latency;
+          count++;
+        end
+
+        // With one walk, the closed cycles show the fill's read and write, then any hold for the answer.
+        if (burst == 1 && hits) begin
+          string text;
+          text = "";
+          foreach (closed[k])
+            text = {text, $sformatf(" +%0d", closed[k])};
+          text = {text, $sformatf(", response at +%0d", answered_at[serial[0]] - fab_answer_at[leaf[0]])};
+          patterns[text] = patterns.exists(text) ? patterns[text] + 1 : 1;
+        end
+        wait_core(40);
+      end
+      traffic_pct = 0;
+      wait_idle(4000, "walk answers");
+      $display("RESULT walk answer latency %s: min %0d max %0d mean %0.1f cycles over %0d walks", mode, lowest,
+               highest, real'(total) / real'(count > 0 ? count : 1), count);
+      foreach (patterns[text])
+        $display("RESULT walk answer %s: closed cycles after the fabric answer at%s, in %0d walks", mode, text,
+                 patterns[text]);
+      case_result({"sweep_cost walk answers ", mode}, e);
+    end
+    monitor = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // run
 
   initial begin
@@ -3361,6 +3734,7 @@ module iotlb_tb;
       "rst_fab":      watchdog_cycles = 100000;
       "rst_both":     watchdog_cycles = 100000;
       "random":       watchdog_cycles = 100000;
+      "sweep_cost":   watchdog_cycles = 400000;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -3379,6 +3753,7 @@ module iotlb_tb;
       "rst_core":     test_rst_core();
       "rst_fab":      test_rst_fab();
       "rst_both":     test_rst_both();
+      "sweep_cost":   test_sweep_cost();
       default:        test_random();
     endcase
     wait_idle(8000, "end of test");
