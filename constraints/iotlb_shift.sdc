@@ -78,11 +78,15 @@ set_input_delay {*}$core -max $core_budget $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 set_input_delay {*}$fab -max $fab_budget -add_delay $test_inputs
 set_input_delay {*}$fab -min 0 -add_delay $test_inputs
-# Drop the timing of scan_en against the other domain's clock. The tester changes it against both shift clocks, and
-# each domain's SE pins are timed against their own clock's budget above.
-set_false_path -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
-# Drop the clk_core reference at the clk_fab SE pins for the same reason.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
+# Bound scan_en against the other domain's clock at the shift period, not at the crossing bound below. The tester
+# changes it against both shift clocks, and each domain's SE pins are timed against their own clock's budget above.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
+# Drop the hold check of those paths, which pair unrelated edges.
+set_false_path -hold -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
+# Bound the clk_core reference at the clk_fab SE pins in the same way.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
+# Drop the hold check of those paths for the same reason.
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
 
 # Asynchronous resets
 set_input_delay {*}$core -max $core_budget [get_ports rst_core_n]
