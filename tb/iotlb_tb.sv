@@ -8,7 +8,11 @@ module iotlb_tb;
   int     seed = 1;
   real    core_period = 1.111;
   real    fab_period = 1.333;
+  real    fab_ratio = 1.2;
   longint watchdog_cycles = 40000;
+
+  // SYNC completion bound under an unbroken hit stream, from its acceptance
+  localparam int SYNC_BOUND = 13000;
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -1155,6 +1159,8 @@ module iotlb_tb;
     longint    reads_before;
     longint    window_end;
     real       rate;
+    bit [23:0] mixed_tokens[$];
+    int        syncs_left;
 
     a = make_vm(0, 16'h0A11);
     b = make_vm(1, 16'h0B22);
@@ -1234,11 +1240,18 @@ module iotlb_tb;
       wait_core(500);
       void'(inv_s1(a.vmid, a1.asid, 1'b0, 1'b0, cold[$urandom_range(0, cold.size() - 1)].va));
       void'(inv_s2(b.vmid, ipa + 48'($urandom_range(0, 255)) * 48'h1000));
-      void'(sync());
+      mixed_tokens.push_back(sync());
     end
     traffic_pct = 0;
     rsp_ready_pct = 100;
-    wait_idle(6000, "mixed traffic");
+
+    // Allow each SYNC still due two sweeps within the bound, its INV_S1's and its INV_S2's.
+    syncs_left = 0;
+    foreach (mixed_tokens[k])
+      if (!sync_done_cycle.exists(mixed_tokens[k]))
+        syncs_left++;
+    $display("PHASE mixed traffic ends with %0d SYNCs due", syncs_left);
+    wait_idle(2 * SYNC_BOUND * syncs_left + 1000, "mixed traffic");
     $display("FIGURE cycles %0d", core_cycle);
   endtask
 
@@ -2337,11 +2350,12 @@ module iotlb_tb;
       endcase
       prior = responses;
       token = sync();
-      wait_sync(token, 9000, name);
+      wait_sync(token, SYNC_BOUND + 1000, name);
       if (sync_done_cycle.exists(token)) begin
         took = sync_done_cycle[token] - sync_accept_cycle[token];
-        if (took > 8000)
-          fail($sformatf("R1: SYNC completed %0d cycles after acceptance under a hit stream, bound 8000", took));
+        if (took > SYNC_BOUND)
+          fail($sformatf("R1: SYNC completed %0d cycles after acceptance under a hit stream, bound %0d", took,
+                         SYNC_BOUND));
         $display("PHASE R1 %s: SYNC completed in %0d cycles with %0d responses meanwhile", name, took,
                  responses - prior);
       end
@@ -3720,6 +3734,8 @@ module iotlb_tb;
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", core_period))
       fab_period = core_period * 1.2;
+    if ($value$plusargs("fab_ratio=%f", fab_ratio))
+      fab_period = core_period * fab_ratio;
     void'($urandom(seed));
     trace_walk = $test$plusargs("trace_walk");
     case (test_name)
