@@ -5,7 +5,8 @@ The plan was reviewed against the requirements and the plan alone. Concrete case
 step, in ordinary operation, at limits, errors and mode changes, and its budgets were recomputed. Every fault below
 was shown with a failing case, and the plan was then fixed. A second reading of the fixed plan found R18 to R23,
 and each of those fixes is now part of the plan. Later work that changes the architecture is reviewed in the same
-way. R24 to R28 come from the setup and electrical reports of the routed run r07 and changed the frozen RTL.
+way. R24 to R28 come from the setup and electrical reports of the routed run r07 and changed the frozen RTL. R29
+to R31 are faults of the RTL found after release 1.1, and R32 and R33 faults of its sign-off set-up.
 
 Serious findings break function, sign-off or a target. Minor ones cost performance or were errors in the plan's
 text. Cover names a run of the bench (``+test=``), a case within it, a Murphi model or a flow run. The status is
@@ -25,8 +26,8 @@ updated from the runs as they are done.
      - Under an unbroken hit stream every leaf SRAM cycle went to a lookup. A fill or swept set never got its read
        and write, so a sweep never ended and a SYNC never completed.
      - Serious
-     - Ordering rule 3. A fill or swept set that has waited 8 cycles holds ``xlt_req_ready`` low for the cycles
-       that it needs.
+     - Ordering rule 3. Each access of a fill or swept set that has waited 8 cycles holds ``xlt_req_ready`` low for
+       one cycle and takes the slot that this frees.
      - ``+test=sync_race``
      - Passes (bench, release 1.1 run r23, commit 130216f)
 
@@ -259,3 +260,44 @@ updated from the runs as they are done.
      - The pick is also registered as a one-hot walk select, and the answer takes an AND-OR of the walk results.
      - ``+test=miss``, ``+test=sync_race`` (``case_answer_withdrawn``)
      - Bench passes on the changed RTL. Setup met at SS on the routed block (``signoff`` slack, release 1.1 run r23, commit 130216f)
+
+   * - R29
+     - A VM_SET or CTX_SET that executed on the edge that registered a walk's key matches gave the walk a match of
+       the old key with the root of the new entry, so a request was translated through the tables of another
+       context or VM. A sweep's end loads the next command and restarts the walks that it held in the same few
+       cycles, so the window was hit every time.
+     - Serious
+     - The tables are written only on an edge that registers no key match, so the match and the root of one
+       lookup come from one state of the tables (commit 25f81c7).
+     - ``+test=table_race`` (``case_table_write_race``)
+     - Bench passes on the changed RTL
+   * - R30
+     - A walk whose last request left in the cycle before an invalidation matched it was aborted instead of
+       released, and restarted with no request: 5 to 24 more descriptor reads and a fill after the SYNC.
+     - Minor
+     - The miss queue releases a walk with no entry left also while it is blocked, and the release wins over the
+       abort in ``ST_ANSWER`` (commit 25f81c7).
+     - ``+test=walk_release``
+     - Bench passes on the changed RTL
+   * - R31
+     - Walk-cache fills took their way from the valid bits of whatever access followed their own compare, or X
+       after a cycle without chip enable, so valid entries were evicted while a way was free.
+     - Minor
+     - The fill way is registered at the fill's compare, as in the leaf fill (commit 25f81c7).
+     - ``+test=walk_cache_ways``
+     - Bench passes on the changed RTL
+   * - R32
+     - ``scan_en`` was timed in no sign-off mode: the shift mode held it at 1 by case analysis and the functional
+       mode at 0, so its paths to the SE pins of every scan flop and clock gate were checked in neither.
+     - Serious
+     - The shift mode leaves ``scan_en`` free and times it at 40% of the 10 ns period against each clock, with
+       its reference to the other domain's clock bounded at 10 ns.
+     - ``signoff`` constrained, exceptions and slack in ``shift``
+     - ``make early`` passes on the placement of r25
+   * - R33
+     - ``make signoff`` passed when ``signoff run`` ended SIGNOFF FAIL, since its status was that of the own
+       checks alone.
+     - Minor
+     - The target runs the own checks and then fails if either failed.
+     - ``make signoff``
+     - Changed in the Makefile

@@ -354,6 +354,9 @@ Software must follow these rules when it changes the tables:
   SYNC before relying on the new tables.
 * After CTX_SET changes a context's stage-1 root, send INV_S1 for all VAs of that ASID and then a SYNC before
   relying on the new tables.
+* Treat the first VM_SET of a VMID, and the first CTX_SET of a context, after power-on or a core reset as such a
+  change. A request accepted before the SYNC can start a walk that finds no entry, and later requests to that page
+  attach to the walk and get its fault 3.
 * After moving a stage-1 table in stage 2, send INV_S1 for the affected VAs (or all VAs) as well as INV_S2. INV_S2
   removes only translations whose final IPA lies in the invalidated page, not those whose stage-1 tables lie there.
 

@@ -12,6 +12,10 @@ Every handshake is valid/ready. A transfer happens on a rising edge of the port'
 ready are high. Once valid is high it stays high, with its payload unchanged, until the transfer. Every output is
 driven from a register.
 
+Either clock may run slower than its period in the table, and the two may run at any ratio, because every signal
+that crosses between them passes a two-flop synchroniser or a Gray-coded FIFO. Bounds in this chapter are counted
+in cycles of the clock that they name.
+
 .. list-table::
    :header-rows: 1
 
@@ -24,7 +28,7 @@ driven from a register.
      - in
      - 1
      -
-     - Lookup, caches, command unit. 1111 ps (900 MHz).
+     - Lookup, caches, command unit. 1111 ps (900 MHz) or slower.
    * - ``rst_core_n``
      - in
      - 1
@@ -34,7 +38,7 @@ driven from a register.
      - in
      - 1
      -
-     - Fabric side of the walk port. 1333 ps (750 MHz), asynchronous to ``clk_core``.
+     - Fabric side of the walk port. 1333 ps (750 MHz) or slower, asynchronous to ``clk_core``.
    * - ``rst_fab_n``
      - in
      - 1
@@ -284,10 +288,16 @@ cycles, measured from the accepting edge to the sampling edge. Hits run at one p
 already in the pipeline plus one more. It therefore falls when ``xlt_rsp_ready`` is held low long enough to fill the
 response queue, and when the miss queue (16 entries) is nearly full.
 
-A fill or a swept set needs two leaf cache cycles (read, then write). Each of these accesses that has waited 8
-cycles under an unbroken hit stream holds ``xlt_req_ready`` low for one cycle, so fills and sweeps never starve. A
-walk answer that has waited 16 cycles for a free slot on the response port likewise holds ``xlt_req_ready`` low for
-one cycle, and the slot that this frees reaches the answer a few cycles later.
+A fill needs two leaf cache cycles (read, then write), and so does a swept set that holds a matching entry. A
+swept set with no match needs only the read. Each of these accesses that has waited 8 cycles under an unbroken hit
+stream holds ``xlt_req_ready`` low for one cycle, so fills and sweeps never starve.
+
+A walk answers after its leaf fill has been written (at once when it ends in a fault), and only then competes for
+the response port. An answer that has waited 16 cycles for a free slot likewise holds ``xlt_req_ready`` low for one
+cycle, and the slot that this frees reaches the answer 5 cycles later. Under an unbroken hit stream, with
+``xlt_rsp_ready`` high and no sweep running, a walk's response is therefore transferred at most 58 ``clk_core``
+cycles after the fabric's answer to its last read when no other walk fills, and 27 cycles later for each other
+walk whose fill goes first, so at most 193 cycles with all six walks answering together.
 
 Misses
 ~~~~~~
@@ -316,7 +326,8 @@ Where requests meet
        attaches to no walk once the walk has answered, so it may start a second walk, whose fill then finds the
        translation present and writes nothing.
    * - A miss to a page that a walk is resolving
-     - Attached to that walk. It gets the walk's answer.
+     - Attached to that walk. It gets the walk's answer, a fault included. This holds also when the walk started
+       before a table change that no invalidation has yet covered.
    * - A fill and a sweep of the same set
      - A sweep never clears a set's bitmap bit or block flag while a fill to that set is pending, so a later
        invalidation still visits it. Whether the fill lands before or after the sweep is free.
@@ -330,7 +341,8 @@ Where requests meet
    * - Back-pressure on ``walk_req_ready``
      - Reads wait. Hits go on.
    * - Back-pressure on ``cpl_ready``
-     - Completions wait, and ``cmd_ready`` falls once the command unit has a completion to send.
+     - Completions wait. ``cmd_ready`` is low for one cycle after every beat, and from the last beat of a packet
+       until the packet has executed and any completion that it sends has been transferred.
 
 Command packets
 ---------------
@@ -386,7 +398,10 @@ ASID, stage-1 root IPA). VM_SET and CTX_SET write one entry whole. A walk looks 
 starts. If two valid entries hold the same key, the lower entry number is used. Writing a table entry does not
 change cached translations, and a walk in flight can use the old or the new root. Software that changes a VM's
 stage-2 root, or gives a VMID to another VM, must follow the change with INV_S2_VM for that VMID and a SYNC before
-it relies on the new tables. The same holds for a context's stage-1 root with INV_S1 (all VAs) of that ASID.
+it relies on the new tables. The same holds for a context's stage-1 root with INV_S1 (all VAs) of that ASID. This
+includes the first VM_SET of a VMID, and the first CTX_SET of a context, after reset. A request accepted before
+then can start a walk that finds no entry, and a later request to the same page attaches to that walk and gets its
+fault 3.
 
 Invalidations
 ~~~~~~~~~~~~~
@@ -421,7 +436,9 @@ VAs (or all VAs).
 
 An invalidation also aborts every walk in flight that has used, or can still use, a translation that it removes.
 A walk whose leaf size is not yet known is compared at 1 GiB alignment, so an invalidation anywhere in the 1 GiB
-region of a walk's address aborts it. An unnecessary abort costs only time.
+region of a walk's address aborts it. An unnecessary abort costs only time. A walk that an invalidation covers
+cannot finish before that invalidation's sweep has ended, so invalidations of one VMID or ASID sent back to back
+hold its misses until the last of their sweeps ends.
 
 Synchronisation
 ~~~~~~~~~~~~~~~
@@ -432,7 +449,8 @@ aborted has restarted, and every response that could carry a translation that it
 block. From that edge on, no response carries a translation removed by those invalidations. Packets behind a SYNC
 are not accepted until its completion beat has been transferred. A SYNC that follows no invalidation still waits
 for the invalidations in progress. Under an unbroken stream of hits, with ``xlt_rsp_ready`` and ``cpl_ready`` high
-and the fabric answering, a SYNC completes within 8,000 ``clk_core`` cycles of its acceptance.
+and the fabric answering, a SYNC completes within 13,000 ``clk_core`` cycles of its acceptance. The
+Specification's Command unit and sweep engine section derives the bound.
 
 Completions
 ~~~~~~~~~~~
@@ -470,8 +488,10 @@ before a reset takes effect are not answered.
 Counting from the first rising edge of a domain's clock that samples its reset pin low, a port of that domain can
 still take a transfer on the first three edges and takes none after that. The logic behind it is in reset from the
 fourth edge. On release, counting from the first edge that samples the pin high, the logic leaves reset on the
-fourth edge and the port's ready or valid register can rise from the fifth. A pin that changes within the
-synchroniser's setup window can be sampled one edge later.
+fourth edge and the port's ready or valid register can rise from the fifth. A pin that changes within 55 ps of
+the clock edge at the synchroniser's first stage can be sampled one edge later. That is the setup plus hold time
+of its flop (SDFHx1_ASAP7_75t_L) at the slow corner for slews up to 80 ps, from the cell library's tables, and
+38 ps at the typical and 31 ps at the fast corner.
 
 .. list-table::
    :header-rows: 1

@@ -229,10 +229,45 @@ the stage-1 walk cache sets that the VA's prefixes index. An invalidation of all
 set. The search for the next marked set over a 256-bit row takes
 two stages.
 
-Each visited leaf set needs a read and a write. Under an unbroken hit stream it waits at most 8 cycles for them, so
-a set costs at most 10 cycles when no fill competes. A sweep of all 256 sets then ends within 2,560 cycles, and the
-two bucket rows of a stage-2 invalidation (at most 512 visits) within 5,120 cycles. This is the largest part of the
-SYNC bound in the Interface chapter.
+Each visited leaf set needs a read, and a write when it holds a matching entry. Under an unbroken hit stream each
+access waits 8 cycles and takes its slot 2 cycles later (ordering rule 3), so a visited set costs 14 cycles, and
+24 when it holds a matching entry. An invalidation followed by a SYNC then takes 50 + 14 V + 10 M cycles from the
+invalidation to the SYNC's completion, with V visits of which M find a match, and 104 + 14 V + 10 M with the two
+passes of a stage-2 invalidation. The constant holds execution, hashing, settling, the search for marked sets and
+the SYNC's own settle and drain. Without hits the terms are 5 V + M.
+
+The worst case is a stage-2 invalidation whose two bucket rows are full, 512 visits. Counted with a match in every
+visited set it ends within 104 + 512 x 24 = 12,392 cycles. A set's first visit removes every matching way,
+however, and no fill of a matching translation can land while the invalidation is active, so at most 256 of the
+512 visits find a match. The largest case measured, INV_S2 of a page of a 1 GiB stage-2 block through which 768
+cached translations were built (three a set), took 9,829 cycles from the SYNC's acceptance to its completion
+(9,832 from the invalidation). One sweep at most is still running when a SYNC is accepted, because the command
+unit loads an invalidation only once the sweep before it has ended. The Interface chapter's SYNC bound of 13,000
+cycles is the 12,392 cycles with room for the fills of walks in flight and the restart of aborted walks.
+
+.. list-table:: Sweeps under an unbroken hit stream, measured by the bench's ``sweep_cost`` test (commit 35d1fc4, seed 1)
+   :header-rows: 1
+
+   * - Invalidation
+     - Visits (with a match)
+     - Cycles from the invalidation to the SYNC's completion
+     - Without hits
+   * - INV_S1, one ASID, all VAs, 16 entries cached
+     - 256 (16)
+     - 3,794
+     - 1,346
+   * - INV_S1, all ASIDs, all VAs, leaf cache full
+     - 256 (256)
+     - 6,194
+     - 1,586
+   * - INV_S2_VM, leaf cache full
+     - 256 (256)
+     - 6,194
+     - 1,586
+   * - INV_S2 of a page of a 1 GiB stage-2 block, 768 translations cached through it
+     - 512 (256)
+     - 9,832
+     - 2,920
 
 Walk port
 ~~~~~~~~~
@@ -252,9 +287,11 @@ describes the Murphi models of these rules and records what they decide.
    every miss attached to it from its own result.
 #. **Acceptance by credit.** ``xlt_req_ready`` is a register. It is high only when the miss queue and the response
    queue have room for every request already in the pipeline plus one more, so the SRAM read stage never stalls.
-#. **Leaf cycles for fills and sweeps.** Fills and swept sets take leaf SRAM cycles from lookups. One that has
-   waited 8 cycles holds ``xlt_req_ready`` low for the two cycles that it needs (read, then write), so neither
-   starves under a stream of hits. The bench measures ``hits_per_cycle`` over a window with no fill or sweep.
+#. **Leaf cycles for fills and sweeps.** Fills and swept sets take leaf SRAM cycles from lookups. The read and the
+   write of a fill or of a visited set each wait for a slot of their own. An access that has waited 8 cycles holds
+   ``xlt_req_ready`` low for one cycle and takes the slot that this frees, so neither starves under a stream of
+   hits. A visited set with no match closes the request port for one cycle, and a fill or a set with a match for
+   two. The bench measures ``hits_per_cycle`` over a window with no fill or sweep.
 #. **Fill order.** A fill reads the set first and writes only if the translation is absent, so a fill never makes
    two ways match one request. It takes the first invalid way, else the way named by a per-set round-robin pointer.
    The bitmap mark is written before the leaf way, and bitmap reads and writes pass one at a time through the
@@ -609,8 +646,10 @@ The tree is balanced twice. On placement parasitics, each subtree whose latest s
 gets that many delay buffers (BUFx2, 21 ps each) in front of its top cell, and the leaves are then trimmed to
 the same target. After global routing, the leaves are trimmed again on the routed estimate, with buffers added in
 front of early leaf drivers and taken away in front of late ones, and the block is routed again before any
-timing repair. The trunk and level nets are routed with double spacing. Clock wires are estimated on M4 and M5,
-where r07's router put its trunk and distribution, and the leaf wires mostly run on M2 and M3.
+timing repair. The trunk and level nets carry a double-spacing rule through global routing. Detailed routing takes
+the rule off, because track assignment crashed with it, so in the routed block they have default spacing. Clock
+wires are estimated on M4 and M5, where r07's router put its trunk and distribution, and the leaf wires mostly run
+on M2 and M3.
 
 .. list-table:: ``clk_core`` insertion budget at SS, with the 5% late derate, and as measured on the routed block of r09
    :header-rows: 1
