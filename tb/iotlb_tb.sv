@@ -1238,7 +1238,10 @@ module iotlb_tb;
     end
     traffic_pct = 0;
     rsp_ready_pct = 100;
-    wait_idle(6000, "mixed traffic");
+
+    // Allow for a backlog of packets. Each round's two sweeps and SYNC take longer than the 500 cycles between
+    // rounds, so several rounds can still be queued when the traffic stops.
+    wait_idle(12000, "mixed traffic");
     $display("FIGURE cycles %0d", core_cycle);
   endtask
 
