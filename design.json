@@ -59,12 +59,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=miss",
+      "+test=miss,walk_cache_ways",
       "+test=inv_s1",
       "+test=inv_s2",
-      "+test=sync_race",
+      "+test=sync_race,walk_release",
       "+test=backpressure",
-      "+test=errors",
+      "+test=errors,table_race",
       "+test=rst_core",
       "+test=rst_fab",
       "+test=rst_both",

@@ -5,7 +5,9 @@ The block is verified by one self-checking testbench, ``iotlb_tb`` (``tb/iotlb_t
 IOTLB interface specification, with a reference model of the translation function in ``tb/iotlb_model_pkg.sv``.
 Its only view of the design is the ports of ``iotlb``, which stands once as ``dut`` with its default parameters.
 Verilator builds it with ``--binary --timing``. Each run is one plusargs entry of ``design.json``, and
-``+period_ns`` sets the ``clk_core`` period. ``clk_fab`` runs at 1.2 times that period (1.111 ns and 1.333 ns at
+``+period_ns`` sets the ``clk_core`` period. An entry can name several tests separated by commas
+(``+test=miss,walk_cache_ways``). They run one after the other, each from its own power-on reset with a new
+reference model and default settings, and each can also be run alone. ``clk_fab`` runs at 1.2 times that period (1.111 ns and 1.333 ns at
 the default), from an unrelated phase. A run passes when its last line is ``BENCH PASS``.
 
 Bench structure
@@ -170,6 +172,26 @@ Runs
      - Four contexts over two VMs with 4 KiB, global and 2 MiB pages, bus errors on one leaf of each stage,
        random table changes, invalidations (some never sent), SYNCs, malformed packets and moderate
        back-pressure. It ends with every page checked after INV_S2_VM and SYNC.
+   * - ``+test=table_race`` (after ``errors``)
+     - ``case_table_write_race``: context entries 0 and 1 hold (V, a) and (V, b), whose tables map the same VAs
+       to other IPAs, and VM entries 0 and 1 hold V and W, whose stage 2 maps V's table IPAs to the same pages
+       and the final IPAs elsewhere. INV_S1 of (V, a) for all VAs sweeps every set, INV_S2_VM of W waits behind
+       it, and misses of (V, a) match the sweep and wait for its end. A table write queued behind
+       INV_S2_VM of W then executes within a few cycles of their restarted table lookups. The writes are: entry
+       0 given to (V, b), entry 0 cleared with b's root, VM entry 0 given to W, VM entry 0 cleared with W's
+       root, and the two VM entries or the two context entries swapped. Each runs with four and with six misses,
+       with command beats back to back and with random gaps between them, 24 rounds in all, and ends with the
+       invalidations that the change needs and a SYNC. No answer may come through the root of another key.
+   * - ``+test=walk_release`` (after ``sync_race``)
+     - ``case_release_after_fault``: with the tables empty, VM_SET, CTX_SET, INV_S2_VM and SYNC, and a
+       request 4 cycles before to 19 cycles after them, twice over, so that some walks end in fault 3 as the
+       invalidation meets them. ``case_release_after_last_read``: a walk that reads every descriptor of a fresh
+       512 GiB region, with INV_S2 of its final IPA 0 to 31 cycles after the answer to its last read, three
+       times over. In both, no read may be issued from the response until 300 cycles after the SYNC.
+   * - ``+test=walk_cache_ways`` (after ``miss``)
+     - From a core reset, two level-2 entries in each of six stage-1 walk cache sets and two final IPAs in
+       each of six stage-2 walk cache sets, filled one walk at a time. A walk of a neighbouring page must then
+       find each entry cached, so its level-2 descriptor or its stage-2 leaf is not read again.
 
 ``case_walk_records`` checks that a walk context which has run many walks still has every walk it runs aborted
 by an INV_S2 that covers the walk's final IPA. Each round asks for ``WALKS`` (6) pages at once and holds their
@@ -190,10 +212,10 @@ Results
 
 These results come from ``signoff run signoff/iotlb.toml --only lock,design,bench -j 2``, run on the design files
 that ``design.json`` names, with ``WALKS`` at 6 (as the R6 case reports) and with the walk context clearing its IPA
-records when a walk starts. Lock, design and bench passed, with every run passing and 4.2 s of wall time for the
-twelve runs together. The runs that race invalidations against walks or resets (``inv_s2``, ``sync_race``,
-``random``, ``rst_core``, ``rst_fab``, ``rst_both``) also passed with seeds 3 to 7 on an earlier version of the
-bench and the design. On the design at commit 3a1aca4, the previous version of the bench passed ``inv_s1``,
+records when a walk starts. On commit 25f81c7 with the bench of this chapter, lock, design and bench passed,
+with every run passing and 8.4 s of wall time for the twelve runs together. The runs that race invalidations
+against walks or resets (``inv_s2``, ``sync_race``, ``random``, ``rst_core``, ``rst_fab``, ``rst_both``) also
+passed with seeds 3 to 7 on an earlier version of the bench and the design. On the design at commit 3a1aca4, the previous version of the bench passed ``inv_s1``,
 ``inv_s2``, ``sync_race`` and ``rst_core`` with seeds 3 to 7, and the current ``sync_race`` passed with ``+seed=2``
 and ``+seed=3``.
 
@@ -206,39 +228,39 @@ and ``+seed=3``.
    * - ``test=workload``
      - pass
      - 0.18
-   * - ``test=miss``
-     - pass
-     - 0.08
-   * - ``test=inv_s1``
-     - pass
-     - 0.09
-   * - ``test=inv_s2``
-     - pass
-     - 0.69
-   * - ``test=sync_race``
-     - pass
-     - 1.15
-   * - ``test=backpressure``
-     - pass
-     - 0.12
-   * - ``test=errors``
-     - pass
-     - 0.12
-   * - ``test=rst_core``
-     - pass
-     - 0.68
-   * - ``test=rst_fab``
-     - pass
-     - 0.36
-   * - ``test=rst_both``
+   * - ``test=miss,walk_cache_ways``
      - pass
      - 0.20
+   * - ``test=inv_s1``
+     - pass
+     - 0.10
+   * - ``test=inv_s2``
+     - pass
+     - 1.33
+   * - ``test=sync_race,walk_release``
+     - pass
+     - 2.67
+   * - ``test=backpressure``
+     - pass
+     - 0.20
+   * - ``test=errors,table_race``
+     - pass
+     - 1.22
+   * - ``test=rst_core``
+     - pass
+     - 1.14
+   * - ``test=rst_fab``
+     - pass
+     - 0.40
+   * - ``test=rst_both``
+     - pass
+     - 0.32
    * - ``test=random,seed=1``
      - pass
-     - 0.25
+     - 0.39
    * - ``test=random,seed=2``
      - pass
-     - 0.27
+     - 0.25
 
 .. list-table::
    :header-rows: 1
@@ -320,12 +342,40 @@ outstanding read returned. In R9 at offset 18, ID 0 was read at cycle 11,804 and
 the first answer at cycle 11,814, and the request got fault 2 instead of PA 0x9dcabb012000. Neither failure is
 seen on the current design.
 
+``table_race``, ``walk_release`` and ``walk_cache_ways`` check the three faults mended in commit 25f81c7. Each
+fails alone on the RTL of commit 4bc6012, before the mend, and passes on 25f81c7, with ``WALKS`` at 6 and also
+with a copy of the RTL whose ``WALKS`` default is 10. With the limit of 12 errors lifted in a copy of the bench,
+every one of the 24 rounds of ``case_table_write_race`` fails on 4bc6012, each with exactly one answer through
+the other key's root. ``case_release_after_fault`` fails in the 2 of its 48 rounds with the request 0 cycles
+after the packets (19 reads after the fault 3 answer), and ``case_release_after_last_read`` in the 3 of its 96
+rounds with INV_S2 12 cycles after the last answer (6 reads). ``walk_cache_ways`` fails in all six stage-1 and
+all six stage-2 sets. The first failures on 4bc6012 are shown below.
+
+.. code-block:: text
+
+   BENCH FAIL case_table_write_race, CTX_SET gives entry 0 of (V, a) to (V, b), 4 walks, beats back to back:
+   vmid 0a11 asid 0001 va 000020001000 answered at cycle 3542 with pa 5f6ddcabc000 perm 111, the translation
+   through the root of another key (core cycle 6937, 7714.750 ns)
+   BENCH FAIL case_release_after_fault, request 0 cycles after the packets: 19 descriptor reads after the
+   response, with no request outstanding (core cycle 8592, 9555.110 ns)
+   BENCH FAIL case_s1_walk_cache_ways, set 40: level-2 descriptors of VA 400408000000 and 400448000000 read 1
+   and 1 more times after both were filled into a free set, expected none (core cycle 2845, 3164.446 ns)
+
+On 25f81c7 the wait for the end of the mixed traffic in ``workload`` had to be raised from 6,000 to 12,000
+cycles. The six rounds of invalidations and SYNCs are sent every 500 cycles but take about 1,330 cycles each
+there (about 1,190 on 4bc6012), so the last SYNC completed 6,388 cycles after the traffic stopped. Each SYNC
+still completed within 1,320 cycles of its acceptance.
+
 What is not checked
 -------------------
 
-- The number of fabric reads is checked only where the specification fixes it: R6, the miss merge, and the walk
-  again after a fault. Whether walk-cache entries are used, or survive an invalidation that need not remove
-  them, is not checked. A change that only makes the walk caches miss more, or remove more, passes every run.
+- The number of fabric reads is checked only where the specification fixes it: R6, the miss merge, the walk
+  again after a fault and the idle walk port once a walk has answered its last request (``walk_release``).
+  ``walk_cache_ways`` holds the walk caches to the geometry and fill rule of the microarchitecture (Leaf and
+  walk cache rows), which the interface leaves free. It fills at most two entries into a set, so the toggle
+  bit is not checked. Elsewhere the bench does not check whether walk-cache entries are used, or whether they
+  survive an invalidation that need not remove them. A change that only makes the walk caches remove more
+  passes every run.
 - Leaf cache entries that an invalidation need not remove are checked only in ``case_inv_keeps_set``, which reads
   the Invalidations table of the specification as exact for INV_S1 of one VA. Stage-2 invalidations may remove
   more than they must, so no such check is made for them.

@@ -263,12 +263,18 @@ package iotlb_model_pkg;
       step_t      r;
       bit [47:12] s2_root;
       bit [47:12] s1_root;
-      bit [47:0]  table_ipa;
       r = '{fault: FAULT_NONE, page: 0, perm: 0, shift: 12, global: 0};
       if (!vm_lookup(vmid, s2_root) || !ctx_lookup(vmid, asid, s1_root)) begin
         r.fault = FAULT_CFG;
         return r;
       end
+      return s1_walk_from(s2_root, s1_root, va);
+    endfunction
+
+    function step_t s1_walk_from(bit [47:12] s2_root, bit [47:12] s1_root, bit [47:0] va);
+      step_t     r;
+      bit [47:0] table_ipa;
+      r = '{fault: FAULT_NONE, page: 0, perm: 0, shift: 12, global: 0};
       table_ipa = {s1_root, 12'h0};
       for (int level = 0; level < 4; level++) begin
         step_t     t;
@@ -334,6 +340,15 @@ package iotlb_model_pkg;
       if (s1.fault != FAULT_NONE)
         return compose(s1, s1);
       return compose(s1, s2_of(vmid, s1.page));
+    endfunction
+
+    // translation through given roots, whatever the tables hold
+    function answer_t translate_from(bit [47:12] s2_root, bit [47:12] s1_root, bit [47:0] va);
+      step_t s1;
+      s1 = s1_walk_from(s2_root, s1_root, va);
+      if (s1.fault != FAULT_NONE)
+        return compose(s1, s1);
+      return compose(s1, s2_walk(s2_root, {s1.page, 12'h0}));
     endfunction
 
     // recompute one stage-1 result

@@ -3342,49 +3342,479 @@ module iotlb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // table writes meeting the table lookups of walks
+
+  // Map the pages of a round in both contexts, and in W's stage 2 give every table IPA its PA under V and every
+  // final IPA another page, so that a walk of V through W's root reads the same stage-1 tables to other leaves.
+  task automatic race_pages(vm_env v, vm_env w, ctx_env a, ctx_env b, bit [47:0] base, int count,
+                            output bit [47:0] vas[$]);
+    vas.delete();
+    for (int k = 0; k < count; k++) begin
+      bit [47:0] va;
+      va = base + 48'(k) * 48'h1000;
+      map_s2(w, map_page(a, va, 3'b111, 3'b111, 0), 3, model.random_pa(3), 3'b111);
+      map_s2(w, map_page(b, va, 3'b111, 3'b111, 0), 3, model.random_pa(3), 3'b111);
+      vas.push_back(va);
+    end
+  endtask
+
+  function automatic void mirror_tables(vm_env v, vm_env w, bit [47:0] first, bit [47:0] last);
+    for (bit [47:0] ipa = first; ipa < last; ipa += 48'h1000) begin
+      step_t t;
+      t = model.s2_walk(v.root, ipa);
+      if (t.fault == FAULT_NONE)
+        map_s2(w, ipa, 3, {t.page, 12'h0}, 3'b110);
+    end
+  endfunction
+
+  // In each round the walks of (V, a) wait for the end of a sweep that they match, while a table write waits
+  // behind another invalidation for about the same edge. Variants 0 to 3 take the key away, 4 and 5 swap two
+  // entries.
+  task automatic table_race_round(vm_env v, vm_env w, ctx_env a, ctx_env b, bit [47:0] vas[$], int variant,
+                                  int gap_pct, string name);
+    longint    serials[$];
+    answer_t   own[$];
+    answer_t   other[$];
+    bit [23:0] token;
+    int        first;
+    int        e;
+    int        counts[3];
+    e = errors;
+    counts = '{0, 0, 0};
+
+    // write the starting tables and clear V from the caches
+    void'(vm_set(0, 1'b1, v.vmid, v.root));
+    void'(vm_set(1, 1'b1, w.vmid, w.root));
+    void'(ctx_set(0, 1'b1, v.vmid, a.asid, a.root));
+    void'(ctx_set(1, 1'b1, v.vmid, b.asid, b.root));
+    void'(inv_s2_vm(v.vmid));
+    sync_and_wait(6000, name);
+    foreach (vas[k]) begin
+      own.push_back(model.translate_from(v.root, a.root, vas[k]));
+      if (variant == 2 || variant == 3 || variant == 4)
+        other.push_back(model.translate_from(w.root, a.root, vas[k]));
+      else
+        other.push_back(model.translate_from(v.root, b.root, vas[k]));
+    end
+
+    // start a long sweep and queue an invalidation behind it
+    first = inv_s1(v.vmid, a.asid, 1'b0, 1'b1, 48'h0);
+    void'(inv_s2_vm(w.vmid));
+    wait_packet(first, 2000, name);
+    wait_core(50);
+    foreach (vas[k])
+      serials.push_back(ask(a, vas[k]));
+
+    // queue the table write behind it
+    cmd_gap_pct = gap_pct;
+    case (variant)
+      0: void'(ctx_set(0, 1'b1, v.vmid, b.asid, b.root));
+      1: void'(ctx_set(0, 1'b0, v.vmid, b.asid, b.root));
+      2: void'(vm_set(0, 1'b1, w.vmid, w.root));
+      3: void'(vm_set(0, 1'b0, v.vmid, w.root));
+      4: begin
+        void'(vm_set(0, 1'b1, w.vmid, w.root));
+        void'(vm_set(1, 1'b1, v.vmid, v.root));
+      end
+      default: begin
+        void'(ctx_set(0, 1'b1, v.vmid, b.asid, b.root));
+        void'(ctx_set(1, 1'b1, v.vmid, a.asid, a.root));
+      end
+    endcase
+    if (variant == 2 || variant == 3 || variant == 4) begin
+      void'(inv_s2_vm(w.vmid));
+      void'(inv_s2_vm(v.vmid));
+    end else begin
+      void'(inv_s1(v.vmid, a.asid, 1'b0, 1'b1, 48'h0));
+      void'(inv_s1(v.vmid, b.asid, 1'b0, 1'b1, 48'h0));
+    end
+    token = sync();
+    wait_sync(token, 12000, name);
+    cmd_gap_pct = 0;
+
+    // compare each answer with both roots
+    foreach (serials[k]) begin
+      answer_t got;
+      wait_answer(serials[k], 4000, name);
+      if (!answers.exists(serials[k]))
+        continue;
+      got = answers[serials[k]];
+      if (got == own[k])
+        counts[0]++;
+      else if (got.fault == FAULT_CFG)
+        counts[1]++;
+      if (got == other[k] && got != own[k]) begin
+        counts[2]++;
+        fail($sformatf("%s: vmid %04h asid %04h va %h answered at cycle %0d with %s, the translation through the root of another key",
+                       name, v.vmid, a.asid, vas[k], answered_at[serials[k]], answer_text(got)));
+      end
+    end
+    $display("PHASE %s: %0d answers through the own roots, %0d fault 3, %0d through another key's root", name,
+             counts[0], counts[1], counts[2]);
+
+    // ask the same pages after the SYNC
+    foreach (vas[k])
+      void'(ask(a, vas[k]));
+    wait_idle(6000, name);
+    case_result(name, e);
+  endtask
+
+  task automatic test_table_race();
+    vm_env     v;
+    vm_env     w;
+    ctx_env    a;
+    ctx_env    b;
+    bit [47:0] first_table;
+    bit [47:0] pages[$][$];
+    string     variant_name[6] = '{"CTX_SET gives entry 0 of (V, a) to (V, b)",
+                                   "CTX_SET clears entry 0 of (V, a), root field of b",
+                                   "VM_SET gives entry 0 of V to W",
+                                   "VM_SET clears entry 0 of V, root field of W",
+                                   "VM_SET swaps entries 0 and 1 of V and W",
+                                   "CTX_SET swaps entries 0 and 1 of (V, a) and (V, b)"};
+
+    v = make_vm(0, 16'h0A11);
+    w = make_vm(1, 16'h0B22);
+    first_table = model.next_table_ipa;
+    a = make_ctx(v, 0, 16'h0001);
+    b = make_ctx(v, 1, 16'h0002);
+    for (int round = 0; round < 24; round++) begin
+      bit [47:0] vas[$];
+      race_pages(v, w, a, b, 48'h0000_2000_0000 + 48'(round) * 48'h20_0000, round % 12 < 6 ? 4 : 6, vas);
+      pages.push_back(vas);
+    end
+    mirror_tables(v, w, first_table, model.next_table_ipa);
+    power_on();
+
+    // Move the write against the restarted lookups by the number of walks and by random gaps between beats.
+    for (int round = 0; round < 24; round++) begin
+      string beats;
+      beats = "beats back to back";
+      if (round >= 12)
+        beats = "random gaps between beats";
+      table_race_round(v, w, a, b, pages[round], round % 6, round < 12 ? 0 : 50,
+                       $sformatf("case_table_write_race, %s, %0d walks, %s", variant_name[round % 6],
+                                 pages[round].size(), beats));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // walks that an invalidation meets as their last request leaves
+
+  // After its response, a walk with no request left must issue no read. Count reads until well after the SYNC.
+  task automatic quiet_after(longint serial, bit [23:0] token, string name, output int extra);
+    longint reads_then;
+    extra = 0;
+    wait_answer(serial, 4000, name);
+    reads_then = reads_total;
+    wait_sync(token, 6000, name);
+    wait_core(300);
+    extra = int'(reads_total - reads_then);
+    if (extra != 0)
+      fail($sformatf("%s: %0d descriptor reads after the response, with no request outstanding", name, extra));
+  endtask
+
+  task automatic test_walk_release();
+    vm_env     v;
+    ctx_env    c;
+    int        e;
+    int        extra;
+    int        worst;
+    bit [47:0] fault_va[$];
+    bit [47:0] full_va[$];
+    bit [47:0] full_ipa[$];
+
+    v = make_vm(0, 16'h0A11);
+    c = make_ctx(v, 0, 16'h0001);
+    for (int k = 0; k < 48; k++) begin
+      fault_va.push_back(48'h0000_4000_0000 + 48'(k) * 48'h1000);
+      void'(map_page(c, fault_va[k], 3'b111, 3'b111, 0));
+    end
+    for (int k = 0; k < 96; k++) begin
+      full_va.push_back((48'(k + 32) << 39) | 48'h0000_0246_8000);
+      full_ipa.push_back(map_page(c, full_va[k], 3'b111, 3'b111, 0));
+    end
+    fab_delay_min = 1;
+    fab_delay_max = 3;
+    power_on();
+
+    // fault 3 walks meeting the table writes and INV_S2_VM
+    e = errors;
+    worst = 0;
+    for (int round = 0; round < 48; round++) begin
+      int        offset;
+      longint    serial;
+      bit [23:0] token;
+      offset = round % 24 - 4;
+      if (offset < 0) begin
+        serial = ask(c, fault_va[round]);
+        wait_core(-offset);
+      end
+      void'(vm_set(v.entry, 1'b1, v.vmid, v.root));
+      void'(ctx_set(c.entry, 1'b1, v.vmid, c.asid, c.root));
+      void'(inv_s2_vm(v.vmid));
+      token = sync();
+      if (offset >= 0) begin
+        wait_core(offset);
+        serial = ask(c, fault_va[round]);
+      end
+      quiet_after(serial, token, $sformatf("case_release_after_fault, request %0d cycles after the packets", offset),
+                  extra);
+      if (extra > worst)
+        worst = extra;
+
+      // empty the tables again
+      void'(vm_set(v.entry, 1'b0, v.vmid, v.root));
+      void'(ctx_set(c.entry, 1'b0, v.vmid, c.asid, c.root));
+      sync_and_wait(6000, "case_release_after_fault");
+      if (round % 8 == 7)
+        $display("PHASE case_release_after_fault: %0d rounds, at most %0d reads after a response", round + 1, worst);
+    end
+    case_result("case_release_after_fault, no read once a walk that faulted has answered", e);
+
+    // invalidate the final IPA of a full walk as it answers
+    void'(vm_set(v.entry, 1'b1, v.vmid, v.root));
+    void'(ctx_set(c.entry, 1'b1, v.vmid, c.asid, c.root));
+    void'(inv_s2_vm(v.vmid));
+    sync_and_wait(6000, "case_release_after_last_read");
+    e = errors;
+    worst = 0;
+    for (int round = 0; round < 96; round++) begin
+      int        offset;
+      int        prior;
+      longint    serial;
+      bit [47:0] held;
+      bit [23:0] token;
+      offset = round % 32;
+      held = s2_desc(v, full_ipa[round], 3);
+      prior = reads_at(held);
+      hold(held);
+      serial = ask(c, full_va[round]);
+      wait_read(held, prior, 3000, "case_release_after_last_read");
+      prior = answers_at(held);
+      release_hold(held);
+      wait_fab_answer(held, prior, 2000, "case_release_after_last_read");
+      wait_core(offset);
+      void'(inv_s2(v.vmid, full_ipa[round]));
+      token = sync();
+      quiet_after(serial, token, $sformatf("case_release_after_last_read, INV_S2 %0d cycles after the last answer",
+                                           offset), extra);
+      if (extra > worst)
+        worst = extra;
+      if (round % 16 == 15)
+        $display("PHASE case_release_after_last_read: %0d rounds, at most %0d reads after a response", round + 1,
+                 worst);
+    end
+    case_result("case_release_after_last_read, no read once a walk invalidated at its end has answered", e);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // walk cache ways
+
+  // table IPAs of a VA's walk, root first
+  function automatic void table_ipas(ctx_env c, bit [47:0] va, output bit [47:0] ipas[$]);
+    bit [47:0] table_ipa;
+    ipas.delete();
+    table_ipa = {c.root, 12'h0};
+    for (int level = 0; level < 4; level++) begin
+      bit [63:0] desc;
+      ipas.push_back(table_ipa);
+      if (level < 3) begin
+        desc = model.peek(s1_desc(c, va, level));
+        table_ipa = {desc[47:12], 12'h0};
+      end
+    end
+  endfunction
+
+  task automatic test_walk_cache_ways();
+    vm_env     v;
+    ctx_env    c;
+    answer_t   got;
+    int        e;
+    bit [47:0] s2_base;
+    bit [47:0] s2_region;
+    bit [47:0] used[$];
+    int        sets[$];
+
+    v = make_vm(0, 16'h0A11);
+    c = make_ctx(v, 0, 16'h0001);
+    power_on();
+    configure("walk_cache_ways configuration");
+
+    // Two level-2 entries in each of six stage-1 walk cache sets (VA[28:21]), with their level-0 and level-1
+    // entries in sets of their own. Both must still serve a neighbouring page after the second is filled.
+    for (int k = 0; k < 6; k++) begin
+      bit [47:0] first;
+      bit [47:0] second;
+      int        prior[2];
+      string     name;
+      e = errors;
+      first = (48'(8'h80 + k) << 39) | (48'(8'h10 + 2 * k) << 30) | (48'(8'h40 + k) << 21);
+      second = first + 48'h4000_0000;
+      name = $sformatf("case_s1_walk_cache_ways, set %02h", 8'h40 + k);
+      for (int n = 0; n < 2; n++) begin
+        void'(map_page(c, first + 48'(n) * 48'h1000, 3'b111, 3'b111, 0));
+        void'(map_page(c, second + 48'(n) * 48'h1000, 3'b111, 3'b111, 0));
+      end
+      ask_wait(c, first, name, got);
+      ask_wait(c, second, name, got);
+      prior[0] = reads_at(s1_desc(c, first, 2));
+      prior[1] = reads_at(s1_desc(c, second, 2));
+      ask_wait(c, first + 48'h1000, name, got);
+      ask_wait(c, second + 48'h1000, name, got);
+      if (reads_at(s1_desc(c, first, 2)) != prior[0] || reads_at(s1_desc(c, second, 2)) != prior[1])
+        fail($sformatf("%s: level-2 descriptors of VA %h and %h read %0d and %0d more times after both were filled into a free set, expected none",
+                       name, first, second, reads_at(s1_desc(c, first, 2)) - prior[0],
+                       reads_at(s1_desc(c, second, 2)) - prior[1]));
+      case_result(name, e);
+    end
+
+    // Two final IPAs in each of six stage-2 walk cache sets (IPA[19:12]), walked from one 2 MiB VA region whose
+    // tables are already cached. A third page aliases the first IPA and must find it in the stage-2 walk cache.
+    s2_region = 48'h0000_0300_0000;
+    void'(map_page(c, s2_region, 3'b111, 3'b111, 0));
+    ask_wait(c, s2_region, "case_s2_walk_cache_ways warm", got);
+    table_ipas(c, s2_region, used);
+    s2_base = model.alloc_ipa(1);
+    for (int set = 8'hC0; set < 256 && sets.size() < 6; set++) begin
+      bit clash;
+      clash = 0;
+      foreach (used[i])
+        if (used[i][19:12] == 8'(set))
+          clash = 1;
+      if (!clash)
+        sets.push_back(set);
+    end
+    foreach (sets[k]) begin
+      bit [47:0] ipa_first;
+      bit [47:0] ipa_second;
+      bit [47:0] va;
+      int        prior;
+      string     name;
+      e = errors;
+      name = $sformatf("case_s2_walk_cache_ways, set %02h", sets[k]);
+      ipa_first = s2_base + 48'(sets[k]) * 48'h1000;
+      ipa_second = ipa_first + 48'h10_0000;
+      va = s2_region + 48'(1 + 3 * k) * 48'h1000;
+      map_s2(v, ipa_first, 3, model.random_pa(3), 3'b111);
+      map_s2(v, ipa_second, 3, model.random_pa(3), 3'b111);
+      map_s1(c, va, 3, ipa_first, 3'b111, 0);
+      map_s1(c, va + 48'h1000, 3, ipa_second, 3'b111, 0);
+      map_s1(c, va + 48'h2000, 3, ipa_first, 3'b101, 0);
+      ask_wait(c, va, name, got);
+      ask_wait(c, va + 48'h1000, name, got);
+      prior = reads_at(s2_desc(v, ipa_first, 3));
+      ask_wait(c, va + 48'h2000, name, got);
+      if (reads_at(s2_desc(v, ipa_first, 3)) != prior)
+        fail($sformatf("%s: stage-2 leaf of IPA %h read again after IPA %h was filled into the free way of its set",
+                       name, ipa_first, ipa_second));
+      case_result(name, e);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // run
 
-  initial begin
+  function automatic longint test_cycles(string name);
+    case (name)
+      "workload":        return 60000;
+      "miss":            return 60000;
+      "inv_s1":          return 60000;
+      "inv_s2":          return 250000;
+      "sync_race":       return 250000;
+      "backpressure":    return 100000;
+      "errors":          return 60000;
+      "rst_core":        return 160000;
+      "rst_fab":         return 100000;
+      "rst_both":        return 100000;
+      "random":          return 100000;
+      "table_race":      return 300000;
+      "walk_release":    return 300000;
+      "walk_cache_ways": return 60000;
+      default:           return 0;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":        test_workload();
+      "miss":            test_miss();
+      "inv_s1":          test_inv_s1();
+      "inv_s2":          test_inv_s2();
+      "sync_race":       test_sync_race();
+      "backpressure":    test_backpressure();
+      "errors":          test_errors();
+      "rst_core":        test_rst_core();
+      "rst_fab":         test_rst_fab();
+      "rst_both":        test_rst_both();
+      "table_race":      test_table_race();
+      "walk_release":    test_walk_release();
+      "walk_cache_ways": test_walk_cache_ways();
+      default:           test_random();
+    endcase
+  endtask
+
+  // Start a later test of the run from a new model and the default settings. Its own power-on reset clears
+  // the design.
+  task automatic fresh_start();
     model = new;
-    void'($value$plusargs("test=%s", test_name));
+    vms.delete();
+    ctxs.delete();
+    traffic_pool.delete();
+    traffic_pct = 0;
+    req_gap_pct = 0;
+    cmd_gap_pct = 0;
+    rsp_ready_pct = 100;
+    rsp_stall_per_10k = 0;
+    cpl_ready_pct = 100;
+    cpl_stall_per_10k = 0;
+    walk_ready_pct = 100;
+    walk_stall_per_10k = 0;
+    rsp_budget = -1;
+    fab_delay_min = 1;
+    fab_delay_max = 12;
+    release_all();
+    reads_of.delete();
+    answers_of.delete();
+    clear_of_edges();
+  endtask
+
+  // A run names one test, or several separated by commas that run one after the other.
+  initial begin
+    string tests[$];
+    string list;
+    int    from;
+    model = new;
+    void'($value$plusargs("test=%s", list));
+    if (list == "")
+      list = test_name;
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", core_period))
       fab_period = core_period * 1.2;
     void'($urandom(seed));
     trace_walk = $test$plusargs("trace_walk");
-    case (test_name)
-      "workload":     watchdog_cycles = 60000;
-      "miss":         watchdog_cycles = 60000;
-      "inv_s1":       watchdog_cycles = 60000;
-      "inv_s2":       watchdog_cycles = 250000;
-      "sync_race":    watchdog_cycles = 250000;
-      "backpressure": watchdog_cycles = 100000;
-      "errors":       watchdog_cycles = 60000;
-      "rst_core":     watchdog_cycles = 160000;
-      "rst_fab":      watchdog_cycles = 100000;
-      "rst_both":     watchdog_cycles = 100000;
-      "random":       watchdog_cycles = 100000;
-      default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (tests[i])
+      if (test_cycles(tests[i]) == 0) begin
+        $display("BENCH FAIL unknown test %s", tests[i]);
         $finish;
       end
-    endcase
-    $display("BENCH START test %s seed %0d clk_core %0.3f ns clk_fab %0.3f ns", test_name, seed, core_period,
-             fab_period);
-    case (test_name)
-      "workload":     test_workload();
-      "miss":         test_miss();
-      "inv_s1":       test_inv_s1();
-      "inv_s2":       test_inv_s2();
-      "sync_race":    test_sync_race();
-      "backpressure": test_backpressure();
-      "errors":       test_errors();
-      "rst_core":     test_rst_core();
-      "rst_fab":      test_rst_fab();
-      "rst_both":     test_rst_both();
-      default:        test_random();
-    endcase
-    wait_idle(8000, "end of test");
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (i > 0)
+        fresh_start();
+      watchdog_cycles = core_cycle + test_cycles(test_name);
+      $display("BENCH START test %s seed %0d clk_core %0.3f ns clk_fab %0.3f ns", test_name, seed, core_period,
+               fab_period);
+      run_test(test_name);
+      wait_idle(8000, "end of test");
+    end
+    test_name = list;
     finish_run();
   end
 
