@@ -5,7 +5,9 @@ The block is verified by one self-checking testbench, ``iotlb_tb`` (``tb/iotlb_t
 IOTLB interface specification, with a reference model of the translation function in ``tb/iotlb_model_pkg.sv``.
 Its only view of the design is the ports of ``iotlb``, which stands once as ``dut`` with its default parameters.
 Verilator builds it with ``--binary --timing``. Each run is one plusargs entry of ``design.json``, and
-``+period_ns`` sets the ``clk_core`` period. ``clk_fab`` runs at 1.2 times that period (1.111 ns and 1.333 ns at
+``+period_ns`` sets the ``clk_core`` period. An entry can name several tests separated by commas
+(``+test=miss,walk_cache_ways``). They run one after the other, each from its own power-on reset with a new
+reference model and default settings, and each can also be run alone. ``clk_fab`` runs at 1.2 times that period (1.111 ns and 1.333 ns at
 the default), from an unrelated phase. A run passes when its last line is ``BENCH PASS``.
 
 Bench structure
@@ -126,7 +128,7 @@ Runs
        through the new table. Six cases run on walk 0, and five behind 1 to 5 other held walks.
    * - ``+test=sync_race``
      - R1: INV_S2 of a 2 MiB mapping, INV_S1 of all VAs and INV_S2_VM, each followed by a SYNC, under a request on
-       every cycle that hits. The SYNC must complete within 8,000 cycles. A miss under the same stream must be
+       every cycle that hits. The SYNC must complete within 13,000 cycles. A miss under the same stream must be
        answered. ``case_answer_hold``: three requests to one new page under the hit stream, each answered within
        150 cycles of the walk's last fabric answer. ``case_sync_rsp_ready_low``: a SYNC with no response queued,
        with ``xlt_rsp_ready`` dropped 0 to 15 cycles after its acceptance, must complete within 1,000 cycles while
@@ -170,6 +172,26 @@ Runs
      - Four contexts over two VMs with 4 KiB, global and 2 MiB pages, bus errors on one leaf of each stage,
        random table changes, invalidations (some never sent), SYNCs, malformed packets and moderate
        back-pressure. It ends with every page checked after INV_S2_VM and SYNC.
+   * - ``+test=table_race`` (after ``errors``)
+     - ``case_table_write_race``: context entries 0 and 1 hold (V, a) and (V, b), whose tables map the same VAs
+       to other IPAs, and VM entries 0 and 1 hold V and W, whose stage 2 maps V's table IPAs to the same pages
+       and the final IPAs elsewhere. INV_S1 of (V, a) for all VAs sweeps every set, INV_S2_VM of W waits behind
+       it, and misses of (V, a) match the sweep and wait for its end. A table write queued behind
+       INV_S2_VM of W then executes within a few cycles of their restarted table lookups. The writes are: entry
+       0 given to (V, b), entry 0 cleared with b's root, VM entry 0 given to W, VM entry 0 cleared with W's
+       root, and the two VM entries or the two context entries swapped. Each runs with four and with six misses,
+       with command beats back to back and with random gaps between them, 24 rounds in all, and ends with the
+       invalidations that the change needs and a SYNC. No answer may come through the root of another key.
+   * - ``+test=walk_release`` (after ``sync_race``)
+     - ``case_release_after_fault``: with the tables empty, VM_SET, CTX_SET, INV_S2_VM and SYNC, and a
+       request 4 cycles before to 19 cycles after them, twice over, so that some walks end in fault 3 as the
+       invalidation meets them. ``case_release_after_last_read``: a walk that reads every descriptor of a fresh
+       512 GiB region, with INV_S2 of its final IPA 0 to 31 cycles after the answer to its last read, three
+       times over. In both, no read may be issued from the response until 300 cycles after the SYNC.
+   * - ``+test=walk_cache_ways`` (after ``miss``)
+     - From a core reset, two level-2 entries in each of six stage-1 walk cache sets and two final IPAs in
+       each of six stage-2 walk cache sets, filled one walk at a time. A walk of a neighbouring page must then
+       find each entry cached, so its level-2 descriptor or its stage-2 leaf is not read again.
 
 ``case_walk_records`` checks that a walk context which has run many walks still has every walk it runs aborted
 by an INV_S2 that covers the walk's final IPA. Each round asks for ``WALKS`` (6) pages at once and holds their
@@ -190,10 +212,10 @@ Results
 
 These results come from ``signoff run signoff/iotlb.toml --only lock,design,bench -j 2``, run on the design files
 that ``design.json`` names, with ``WALKS`` at 6 (as the R6 case reports) and with the walk context clearing its IPA
-records when a walk starts. Lock, design and bench passed, with every run passing and 4.2 s of wall time for the
-twelve runs together. The runs that race invalidations against walks or resets (``inv_s2``, ``sync_race``,
-``random``, ``rst_core``, ``rst_fab``, ``rst_both``) also passed with seeds 3 to 7 on an earlier version of the
-bench and the design. On the design at commit 3a1aca4, the previous version of the bench passed ``inv_s1``,
+records when a walk starts. On commit 25f81c7 with the bench of this chapter, lock, design and bench passed,
+with every run passing and 8.4 s of wall time for the twelve runs together. The runs that race invalidations
+against walks or resets (``inv_s2``, ``sync_race``, ``random``, ``rst_core``, ``rst_fab``, ``rst_both``) also
+passed with seeds 3 to 7 on an earlier version of the bench and the design. On the design at commit 3a1aca4, the previous version of the bench passed ``inv_s1``,
 ``inv_s2``, ``sync_race`` and ``rst_core`` with seeds 3 to 7, and the current ``sync_race`` passed with ``+seed=2``
 and ``+seed=3``.
 
@@ -206,39 +228,39 @@ and ``+seed=3``.
    * - ``test=workload``
      - pass
      - 0.18
-   * - ``test=miss``
-     - pass
-     - 0.08
-   * - ``test=inv_s1``
-     - pass
-     - 0.09
-   * - ``test=inv_s2``
-     - pass
-     - 0.69
-   * - ``test=sync_race``
-     - pass
-     - 1.15
-   * - ``test=backpressure``
-     - pass
-     - 0.12
-   * - ``test=errors``
-     - pass
-     - 0.12
-   * - ``test=rst_core``
-     - pass
-     - 0.68
-   * - ``test=rst_fab``
-     - pass
-     - 0.36
-   * - ``test=rst_both``
+   * - ``test=miss,walk_cache_ways``
      - pass
      - 0.20
+   * - ``test=inv_s1``
+     - pass
+     - 0.10
+   * - ``test=inv_s2``
+     - pass
+     - 1.33
+   * - ``test=sync_race,walk_release``
+     - pass
+     - 2.67
+   * - ``test=backpressure``
+     - pass
+     - 0.20
+   * - ``test=errors,table_race``
+     - pass
+     - 1.22
+   * - ``test=rst_core``
+     - pass
+     - 1.14
+   * - ``test=rst_fab``
+     - pass
+     - 0.40
+   * - ``test=rst_both``
+     - pass
+     - 0.32
    * - ``test=random,seed=1``
      - pass
-     - 0.25
+     - 0.39
    * - ``test=random,seed=2``
      - pass
-     - 0.27
+     - 0.25
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +279,7 @@ and ``+seed=3``.
      -
 
 Under the R1 hit stream, the SYNC after INV_S2 of a 2 MiB mapping completed 2,368 cycles after acceptance. The
-SYNCs after INV_S1 of every VA and after INV_S2_VM each took 4,590 cycles, against the bound of 8,000.
+SYNCs after INV_S1 of every VA and after INV_S2_VM each took 4,591 cycles, against the bound of 13,000.
 ``case_two_way_match`` answered ASID 1 from its own non-global entry. The reset runs still print notes for
 transfers on the third edge after a reset pin falls (three in ``rst_core``, three in ``rst_fab``, eight in
 ``rst_both``). ``case_answer_hold`` answered its merged misses at most 100 cycles after the walk's last fabric
@@ -320,12 +342,56 @@ outstanding read returned. In R9 at offset 18, ID 0 was read at cycle 11,804 and
 the first answer at cycle 11,814, and the request got fault 2 instead of PA 0x9dcabb012000. Neither failure is
 seen on the current design.
 
+``table_race``, ``walk_release`` and ``walk_cache_ways`` check the three faults mended in commit 25f81c7. Each
+fails alone on the RTL of commit 4bc6012, before the mend, and passes on 25f81c7, with ``WALKS`` at 6 and also
+with a copy of the RTL whose ``WALKS`` default is 10. With the limit of 12 errors lifted in a copy of the bench,
+every one of the 24 rounds of ``case_table_write_race`` fails on 4bc6012, each with exactly one answer through
+the other key's root. ``case_release_after_fault`` fails in the 2 of its 48 rounds with the request 0 cycles
+after the packets (19 reads after the fault 3 answer), and ``case_release_after_last_read`` in the 3 of its 96
+rounds with INV_S2 12 cycles after the last answer (6 reads). ``walk_cache_ways`` fails in all six stage-1 and
+all six stage-2 sets. The first failures on 4bc6012 are shown below.
+
+.. code-block:: text
+
+   BENCH FAIL case_table_write_race, CTX_SET gives entry 0 of (V, a) to (V, b), 4 walks, beats back to back:
+   vmid 0a11 asid 0001 va 000020001000 answered at cycle 3542 with pa 5f6ddcabc000 perm 111, the translation
+   through the root of another key (core cycle 6937, 7714.750 ns)
+   BENCH FAIL case_release_after_fault, request 0 cycles after the packets: 19 descriptor reads after the
+   response, with no request outstanding (core cycle 8592, 9555.110 ns)
+   BENCH FAIL case_s1_walk_cache_ways, set 40: level-2 descriptors of VA 400408000000 and 400448000000 read 1
+   and 1 more times after both were filled into a free set, expected none (core cycle 2845, 3164.446 ns)
+
+``+test=sweep_cost``, run by hand (``+verilator+seed+1 +test=sweep_cost``, seeds 1 to 3) on the RTL of 25f81c7 with
+the bench of commit 35d1fc4, gives the sweep figures of the Specification's Command unit and sweep engine
+section and the walk answer figures of the Interface's Lookup timing section. Under an unbroken hit stream a
+lone walk's response left 58 cycles after the fabric's answer to its last read, and with six walks at once 51
+to 191 cycles (186 and 181 on seeds 2 and 3). Without hits the figures were 21, and 21 to 63.
+
+With ``+fab_ratio=0.5`` and ``+fab_ratio=3.0`` (``clk_fab`` at half and three times the ``clk_core`` period,
+seed 1, commit 2584062), ``workload``, ``miss``, ``inv_s1``, ``inv_s2``, ``backpressure``, ``errors`` and
+``random`` passed at both ratios, ``sync_race`` at 0.5, and ``rst_core``, ``rst_fab`` and ``rst_both`` at 3.0.
+``sync_race`` failed at 3.0 in its fill phase, whose wait of 10,000 cycles, chosen at the default ratio, ran out
+with one request outstanding while the fabric side ran 2.5 times slower. The reset runs were not run at 0.5,
+since the bench holds a reset for 16 ``clk_fab`` cycles, shorter than the 16 ``clk_core`` cycles that the
+Interface asks for when ``clk_fab`` is the faster clock.
+
+The wait for the end of the mixed traffic in ``workload`` allows two sweeps within the SYNC bound (13,000
+cycles) for each of its SYNCs still due, since each round sends INV_S1, INV_S2 and a SYNC. The six rounds are
+sent every 500 cycles but take about 1,330 cycles each, so five SYNCs are still due when the traffic stops. A flat
+limit of 6,000 cycles failed on 25f81c7 although every SYNC completed within 1,320 cycles of its acceptance. With
+the walk-cache fills keeping their entries, the INV_S2 sweeps find more matches there than on 4bc6012 (second
+passes of about 640 cycles against 500).
+
 What is not checked
 -------------------
 
-- The number of fabric reads is checked only where the specification fixes it: R6, the miss merge, and the walk
-  again after a fault. Whether walk-cache entries are used, or survive an invalidation that need not remove
-  them, is not checked. A change that only makes the walk caches miss more, or remove more, passes every run.
+- The number of fabric reads is checked only where the specification fixes it: R6, the miss merge, the walk
+  again after a fault and the idle walk port once a walk has answered its last request (``walk_release``).
+  ``walk_cache_ways`` holds the walk caches to the geometry and fill rule of the microarchitecture (Leaf and
+  walk cache rows), which the interface leaves free. It fills at most two entries into a set, so the toggle
+  bit is not checked. Elsewhere the bench does not check whether walk-cache entries are used, or whether they
+  survive an invalidation that need not remove them. A change that only makes the walk caches remove more
+  passes every run.
 - Leaf cache entries that an invalidation need not remove are checked only in ``case_inv_keeps_set``, which reads
   the Invalidations table of the specification as exact for INV_S1 of one VA. Stage-2 invalidations may remove
   more than they must, so no such check is made for them.
@@ -345,10 +411,16 @@ What is not checked
 - The hold rule on ``walk_req`` is not checked while either reset pin is low, nor for 500 ``clk_core`` cycles
   after a core reset. The specification lets the fabric side drop ``walk_req_valid`` while a core reset drains
   outstanding reads.
-- The 8,000-cycle SYNC bound is checked only in R1. Elsewhere a SYNC may take up to 12,000 cycles before a wait
-  fails. The 1,000 cycles of ``case_sync_rsp_ready_low`` (no invalidation, no response in the block) and the
-  150 cycles of ``case_answer_hold`` are bounds of the bench's own choice. The specification gives only the
-  16-cycle answer hold, followed by a few cycles, for each merged answer.
+- The 13,000-cycle SYNC bound is checked only in R1. Elsewhere a wait for a SYNC allows 12,000 cycles, less than
+  the bound, so a design that met the bound with slower sweeps could fail those waits. The 1,000 cycles of
+  ``case_sync_rsp_ready_low`` (no invalidation, no response in the block) are a bound of the bench's own choice.
+  ``case_answer_hold`` allows 150 cycles from the walk's last fabric answer, more than the 58 cycles that the
+  Interface chapter gives for one walk, so that bound is not checked.
+- ``+test=sweep_cost`` measures sweep costs and walk answer latency and prints them, but asserts no bound, and it
+  is not one of the twelve runs of ``design.json``. The worst sweep that the Specification derives (two full
+  bucket rows) was measured only as the nearest case that can be built, 512 visits with 256 matches.
+- The runs of ``design.json`` use one clock ratio (``clk_fab`` at 1.2 times the ``clk_core`` period). Other ratios
+  were run by hand once, with seed 1 (see Results).
 - Miss latency has no bound in the specification, so waits for the block to go idle are watchdogs only. After
   the purge at the end of each random-traffic test every page misses, and that wait allows 8,000 cycles plus 100
   a request. With ``WALKS`` = 6 the ``backpressure`` drain of 216 misses took up to 8,703 cycles over seeds 1 to
