@@ -212,8 +212,9 @@ Results
 
 These results come from ``signoff run signoff/iotlb.toml --only lock,design,bench -j 2``, run on the design files
 that ``design.json`` names, with ``WALKS`` at 6 (as the R6 case reports) and with the walk context clearing its IPA
-records when a walk starts. On commit 25f81c7 with the bench of this chapter, lock, design and bench passed,
-with every run passing and 8.4 s of wall time for the twelve runs together. The runs that race invalidations
+records when a walk starts. On commit 544185b (the RTL of 25f81c7 and the bench of this chapter), lock, design
+and bench passed, with every run passing. The wall times below are from that run, beside an eight-thread
+detailed route; the bench of d2f2cfc took 8.4 s for the twelve runs together on an idle share of the machine. The runs that race invalidations
 against walks or resets (``inv_s2``, ``sync_race``, ``random``, ``rst_core``, ``rst_fab``, ``rst_both``) also
 passed with seeds 3 to 7 on an earlier version of the bench and the design. On the design at commit 3a1aca4, the previous version of the bench passed ``inv_s1``,
 ``inv_s2``, ``sync_race`` and ``rst_core`` with seeds 3 to 7, and the current ``sync_race`` passed with ``+seed=2``
@@ -227,40 +228,40 @@ and ``+seed=3``.
      - Wall time (s)
    * - ``test=workload``
      - pass
-     - 0.18
+     - 0.37
    * - ``test=miss,walk_cache_ways``
      - pass
-     - 0.20
+     - 0.39
    * - ``test=inv_s1``
      - pass
-     - 0.10
+     - 0.16
    * - ``test=inv_s2``
      - pass
-     - 1.33
+     - 2.09
    * - ``test=sync_race,walk_release``
      - pass
-     - 2.67
+     - 4.54
    * - ``test=backpressure``
      - pass
-     - 0.20
+     - 0.59
    * - ``test=errors,table_race``
      - pass
-     - 1.22
+     - 2.05
    * - ``test=rst_core``
      - pass
-     - 1.14
+     - 2.07
    * - ``test=rst_fab``
      - pass
-     - 0.40
+     - 0.88
    * - ``test=rst_both``
      - pass
-     - 0.32
+     - 0.74
    * - ``test=random,seed=1``
      - pass
-     - 0.39
+     - 0.58
    * - ``test=random,seed=2``
      - pass
-     - 0.25
+     - 0.50
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +276,7 @@ and ``+seed=3``.
      - 4
      - 4
    * - ``cycles`` (workload)
-     - 23,782
+     - 24,514
      -
 
 Under the R1 hit stream, the SYNC after INV_S2 of a 2 MiB mapping completed 2,368 cycles after acceptance. The
