@@ -59,7 +59,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=miss,walk_cache_ways",
+      "+test=miss,walk_cache_ways,leaf_tags",
       "+test=inv_s1",
       "+test=inv_s2",
       "+test=sync_race,walk_release",

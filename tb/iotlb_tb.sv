@@ -4097,6 +4097,76 @@ module iotlb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // leaf tags
+
+  // Two 4 KiB pages of one set whose VAs differ in one tag bit (VA[47:20]) are filled one after the other, the
+  // first behind 0 to 3 other pages so that it lands in each way of an empty set in turn. The second must be
+  // answered with its own translation, never with the first's, and both must keep their own afterwards.
+  task automatic leaf_tag_pairs(ctx_env c, bit set_first, int first_set, string name);
+    bit [47:0] fillers[$];
+    bit [47:0] firsts[$];
+    bit [47:0] seconds[$];
+    int        e;
+
+    e = errors;
+    for (int way = 0; way < 4; way++)
+      for (int b = 20; b < 48; b++) begin
+        bit [47:0] clear;
+        bit [47:0] set_bit;
+        bit [47:0] page_set;
+        page_set = 48'(first_set + 28 * way + b - 20) << 12;
+        clear = (set_first ? {28'hFFF_FFFF, 20'h0} : 48'h0) | page_set;
+        clear[b] = 1'b0;
+        set_bit = clear;
+        set_bit[b] = 1'b1;
+        void'(map_page(c, clear, any_perm(), any_perm(), 0));
+        void'(map_page(c, set_bit, any_perm(), any_perm(), 0));
+        firsts.push_back(set_first ? set_bit : clear);
+        seconds.push_back(set_first ? clear : set_bit);
+        for (int k = 0; k < way; k++) begin
+          fillers.push_back({28'h35A_5A5A + 28'(k), 20'h0} | page_set);
+          void'(map_page(c, fillers[$], any_perm(), any_perm(), 0));
+        end
+      end
+
+    // occupy the lower ways
+    foreach (fillers[i])
+      void'(ask(c, fillers[i]));
+    wait_idle(12000, $sformatf("%s, other pages", name));
+    $display("PHASE %s: %0d other pages filled at cycle %0d", name, fillers.size(), core_cycle);
+
+    // the first page of each pair
+    foreach (firsts[i])
+      void'(ask(c, firsts[i]));
+    wait_idle(12000, $sformatf("%s, first pages", name));
+    $display("PHASE %s: %0d first pages filled at cycle %0d", name, firsts.size(), core_cycle);
+
+    // its neighbour, then both again
+    foreach (seconds[i])
+      void'(ask(c, seconds[i]));
+    wait_idle(12000, $sformatf("%s, second pages", name));
+    foreach (firsts[i]) begin
+      void'(ask(c, firsts[i]));
+      void'(ask(c, seconds[i]));
+    end
+    wait_idle(12000, $sformatf("%s, both pages again", name));
+    case_result(name, e);
+  endtask
+
+  task automatic test_leaf_tags();
+    vm_env  v;
+    ctx_env c;
+
+    v = make_vm(0, 16'h0A11);
+    c = make_ctx(v, 0, 16'h0001);
+    power_on();
+    configure("leaf_tags configuration");
+
+    leaf_tag_pairs(c, 1'b0, 8'h00, "case_leaf_tag_bits, tag bit clear in the first page");
+    leaf_tag_pairs(c, 1'b1, 8'h80, "case_leaf_tag_bits, tag bit set in the first page");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // run
 
   function automatic longint test_cycles(string name);
@@ -4115,6 +4185,7 @@ module iotlb_tb;
       "table_race":      return 300000;
       "walk_release":    return 300000;
       "walk_cache_ways": return 60000;
+      "leaf_tags":       return 60000;
       "sweep_cost":      return 400000;
       default:           return 0;
     endcase
@@ -4135,6 +4206,7 @@ module iotlb_tb;
       "table_race":      test_table_race();
       "walk_release":    test_walk_release();
       "walk_cache_ways": test_walk_cache_ways();
+      "leaf_tags":       test_leaf_tags();
       "sweep_cost":      test_sweep_cost();
       default:           test_random();
     endcase
