@@ -192,6 +192,12 @@ Runs
      - From a core reset, two level-2 entries in each of six stage-1 walk cache sets and two final IPAs in
        each of six stage-2 walk cache sets, filled one walk at a time. A walk of a neighbouring page must then
        find each entry cached, so its level-2 descriptor or its stage-2 leaf is not read again.
+   * - ``+test=leaf_tags`` (after ``walk_cache_ways``)
+     - ``case_leaf_tag_bits``: for each tag bit VA[47:20], two 4 KiB pages of one leaf set that differ only in that
+       bit. The first is filled behind 0 to 3 other pages, so that it lands in each way of an empty set in turn.
+       Then the second page is asked for, and both again, and each must get its own translation. The case runs
+       once with the bit clear in the first page (tags otherwise zero) and once with it set (tags otherwise all
+       ones), over 224 sets.
 
 ``case_walk_records`` checks that a walk context which has run many walks still has every walk it runs aborted
 by an INV_S2 that covers the walk's final IPA. Each round asks for ``WALKS`` (6) pages at once and holds their
@@ -210,11 +216,12 @@ cycles. For the fabric side, ``+trace_walk`` prints every read, every answer and
 Results
 -------
 
-These results come from ``signoff run signoff/iotlb.toml --only lock,design,bench -j 2``, run on the design files
+These results come from ``signoff run signoff/iotlb.toml --only lock,design,bench``, run on the design files
 that ``design.json`` names, with ``WALKS`` at 6 (as the R6 case reports) and with the walk context clearing its IPA
-records when a walk starts. On commit 544185b (the RTL of 25f81c7 and the bench of this chapter), lock, design
-and bench passed, with every run passing. The wall times below are from that run, beside an eight-thread
-detailed route; the bench of d2f2cfc took 8.4 s for the twelve runs together on an idle share of the machine. The runs that race invalidations
+records when a walk starts. On commit 034f07b (the RTL of 25f81c7 and the bench of this chapter), lock, design
+and bench passed, with every run passing. The wall times below are from that run, on a machine shared with a
+flow run. The bench of 544185b, without ``leaf_tags``, passed the same way, and the bench of d2f2cfc took 8.4 s
+for the twelve runs together on an idle share of the machine. The runs that race invalidations
 against walks or resets (``inv_s2``, ``sync_race``, ``random``, ``rst_core``, ``rst_fab``, ``rst_both``) also
 passed with seeds 3 to 7 on an earlier version of the bench and the design. On the design at commit 3a1aca4, the previous version of the bench passed ``inv_s1``,
 ``inv_s2``, ``sync_race`` and ``rst_core`` with seeds 3 to 7, and the current ``sync_race`` passed with ``+seed=2``
@@ -228,40 +235,40 @@ and ``+seed=3``.
      - Wall time (s)
    * - ``test=workload``
      - pass
-     - 0.37
-   * - ``test=miss,walk_cache_ways``
+     - 0.29
+   * - ``test=miss,walk_cache_ways,leaf_tags``
      - pass
-     - 0.39
+     - 0.66
    * - ``test=inv_s1``
      - pass
-     - 0.16
+     - 0.31
    * - ``test=inv_s2``
      - pass
-     - 2.09
+     - 1.93
    * - ``test=sync_race,walk_release``
      - pass
-     - 4.54
+     - 4.06
    * - ``test=backpressure``
      - pass
-     - 0.59
+     - 0.38
    * - ``test=errors,table_race``
      - pass
-     - 2.05
+     - 2.44
    * - ``test=rst_core``
      - pass
-     - 2.07
+     - 1.50
    * - ``test=rst_fab``
      - pass
-     - 0.88
+     - 0.87
    * - ``test=rst_both``
      - pass
-     - 0.74
+     - 0.67
    * - ``test=random,seed=1``
      - pass
-     - 0.58
+     - 0.68
    * - ``test=random,seed=2``
      - pass
-     - 0.50
+     - 0.53
 
 .. list-table::
    :header-rows: 1
@@ -294,16 +301,60 @@ which was applied by hand to a copy of the RTL and fails its run there: bit 3 of
 stuck at 0 (``miss``), bit 5 of the bucket hash stuck at 0 in walk 0's record (``inv_s2``), and the miss
 queue's ``answer_load`` and ``answer_blocked`` stuck at 0 (``sync_race``).
 
-Three survivors are taken as equivalent at the ports, by argument and not by proof. ``fill_holding`` stuck at 0
-for walk 3 only lets an aborted walk restart before its dropped fill has finished, which changes when reads are
-issued and nothing else. The stage-1 walk cache match stuck at 1 for INV_S2 removes more stage-1 walk entries,
-which only costs reads. The idle case match for walk 0's record count stuck at 1 differs only if a walk is
-started while it is not idle, which the miss queue never does (an instrumented copy of the RTL saw no such start
-in the 12 runs). The first two are equivalent only because the specification leaves the number and timing of
-fabric reads free.
+The same run on the RTL of 25f81c7 and the bench of commit fd1e5d9 caught 27 of 30 over all modules and 18 of 20
+in control logic, and left five survivors. ``case_leaf_tag_bits`` (``leaf_tags``) was written for one of them,
+bit 45 of the ``wdata`` pins of leaf way 0 stuck at 1. That row bit holds VA[29], the top bit of the level-2
+index, so a 4 KiB or 2 MiB page with VA[29] clear that is filled into way 0 is stored with the tag of its
+neighbour that has VA[29] set, and a request to that neighbour in the same set hits the wrong entry. With the
+mutant switched on (``+signoff_mutant=17`` on the mutated bench), the run ``test=miss,walk_cache_ways,leaf_tags``
+ends in ``BENCH FAIL 3 errors``, two in the order with the bit clear first and one with it set first, where the
+neighbour evicts way 0 of a full set. The first failure is shown below. The same bench without a mutant passes
+that run.
 
-``case_fill_pending_sweep`` was widened because that survivor escaped it. A copy of the design with
-``leaf_conflict`` forced to 0 in the clear mask now fails ``sync_race`` with seeds 1, 2 and 3. Each run stops at
+.. code-block:: text
+
+   BENCH FAIL wrong translation: vmid 0a11 asid 0001 va 000020009000 tag 5d accepted at 39887 got pa
+   f555dde12000 perm 000, allowed [pa eebd5a735000 perm 101 via ipa 000100013000 current] (core cycle 39891,
+   44358.486 ns)
+   CASE case_leaf_tag_bits, tag bit clear in the first page ... FAILED (cycle 46631)
+
+The other four survivors are taken as equivalent at the ports, by argument and not by proof.
+
+- The stage-1 walk cache match for INV_S2 stuck at 1 (``u_walk_cache.s1_match``). An INV_S2 visit then removes
+  every valid stage-1 walk entry in the sets that it visits, of any VMID and signature. A walk entry only saves
+  reads, so later walks read more descriptors and return the same results. In ``inv_s2`` with seed 1 the
+  mutant raised the reads from 23,142 to 23,237. The Interface leaves the number of reads free, so no check
+  written from it can see the difference.
+- ``fill_holding`` of walk 3 stuck at 0. An aborted walk 3 can then restart while a fill that it handed over is
+  still in a fill unit. That fill is already dropped: the unit's copy of the match register equals the walker's
+  in every cycle, so it saw the match that aborted the walk, and its drop flag stays set until the unit accepts
+  the next fill. The restarted walk's own fills wait behind it in the same unit, and the done pulse of the
+  dropped leaf fill comes in the cycle in which the unit can first accept the new one, before the walk waits for
+  its own. Only the timing of reads can change.
+- ``walk_answering[3]`` stuck at 1 in ``walk_release``. The release of walk 3 then no longer needs the walk to be
+  answering. Releasing an idle walk changes nothing. A busy walk that is not answering always has an attached
+  entry: the start attaches its entry on the same edge, an entry leaves only when its answer is transferred,
+  which needs the walk to be answering and not matched, and a walk that has answered its last entry stays in
+  ST_ANSWER until it is released, or until a miss that attaches to it on the same edge lets an abort through.
+  The release term is therefore zero in every cycle in which the mutant would change it.
+- The idle case match of walk 0's ``rec_count_q`` stuck at 1. ``start`` then clears the record count in every
+  state except the three that count records. The miss queue starts only walks that its idle copy shows as idle,
+  and the copy changes on the same edges as the walk states, so ``start`` never reaches a busy walk.
+
+The facts that these arguments rest on were checked in an instrumented copy of the design (never part of the
+bench) in every cycle of the twelve runs. The idle copy always equalled the walk states, no walk was
+started while busy, and no busy walk was without an attached entry while it was not answering. An aborted walk
+was held only by a fill in 23 cycles of ``sync_race,walk_release``, and every such fill was already dropped.
+INV_S2 visits met 455 valid stage-1 walk entries that the correct compare keeps, which the first mutant removes.
+The first two arguments hold only because the specification leaves the number and timing of fabric reads free.
+
+With ``leaf_tags`` in the bench (commit 034f07b), ``signoff run signoff/iotlb.toml --only mutants -j 4`` caught 28
+of 30 mutants over all modules and 18 of 20 in control logic, and passed both bars in 891 s. Mutant 17 fails
+``test=miss,walk_cache_ways,leaf_tags`` there as above, and the four survivors are the four argued above.
+
+``case_fill_pending_sweep`` was widened for an earlier survivor, ``leaf_conflict`` stuck at 0 in the clear mask,
+which had escaped it. A copy of the design with ``leaf_conflict`` forced to 0 in the clear mask now fails
+``sync_race`` with seeds 1, 2 and 3. Each run stops at
 the limit of 12 errors, after 11 failed runs of the case at densities from 0 to 95%. The first failure with seed
 1 is shown below. A second copy, with ``leaf_conflict`` forced to 0 in every use, fails with seed 1 in the same
 way.
@@ -396,6 +447,9 @@ What is not checked
 - Leaf cache entries that an invalidation need not remove are checked only in ``case_inv_keeps_set``, which reads
   the Invalidations table of the specification as exact for INV_S1 of one VA. Stage-2 invalidations may remove
   more than they must, so no such check is made for them.
+- ``case_leaf_tag_bits`` reaches each way only through the fill rule of the microarchitecture (first invalid
+  way). Under another rule it still checks every answer but may leave a way out. It uses 4 KiB pages only, so the
+  tag compare of 2 MiB and 1 GiB entries is reached only by the other runs.
 - The replacement way is not checked against a policy. ``case_reset_replacement`` only requires that the same
   fills after each core reset give the same hits and misses.
 - An unnecessary abort of a walk costs only time, so a walk that is aborted too often is not detected.
