@@ -117,7 +117,7 @@ rebuilt from the committed files, and a stage is redone only when the content of
 | `make eco` | Post-route ECO in two stages: `5_2_eco_route` splits slow scan-enable and heavy nets into groups by location, repairs slew, capacitance, setup and hold with buffers and sizing on the extracted routes and routes every signal net again on the kept guides (`ECO_ROUTE=0` leaves it out); `5_2_eco` applies threshold swaps for setup and slew on the extracted result, every wire kept |
 | `make clock-levels` | Routed clock wire by layer and class, arrival by level, and the insertion budget split, from the final database and the slow SPEF |
 | `make views` | LEF abstract, Liberty and SPEF at SS, TT and FF, netlist and SDC, in `build/iotlb/views` |
-| `make signoff` | Every stage from synthesis to the views, the whole `signoff run`, then the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | Every stage from synthesis to the views, the whole `signoff run`, then the own checks; it fails if `signoff run` fails (SIGNOFF FAIL or ERROR) or an own check fails; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make pictures` | Pictures of the final layout for the run records |
 | `make handoff-figures` | Every measured figure of the integration notes and the grid track note, from a finished build and its sign-off reports, into `build/iotlb/reports/handoff_figures.txt`; `make handoff-figures-selftest` shows it stopping on a broken voltage map |
 | `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | Scan-shift simulation of every chain, four-state reset simulation of the RTL and of the final netlist |
