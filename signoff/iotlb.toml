@@ -46,6 +46,12 @@ modes = ["func"]
 reason = "asynchronous fabric reset pin into its two-flop synchroniser; test mode passes the pin straight through"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode passes both reset pins around their synchronisers to the registers' reset logic, and scan_en is free, so the pins reach the functional inputs of the registers; the tester holds them steady while it shifts"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_walk_port.core_clear_req_q", "u_walk_port.core_clear_ack_q",
         "u_walk_port.fab_clear_req_q", "u_walk_port.fab_clear_ack_q"]
