@@ -14,8 +14,8 @@ You will find the behaviour at the ports in the Interface chapter, and the row f
 built in the Microarchitecture chapter. Where this chapter and the Lerma IOTLB requirements differ, the
 requirements stand.
 
-This chapter describes release 1.1 of the block, built from commit 130216f (run r23). Release 1.1 is not signed
-off: its sign-off leaves 2 pins at FF over the 320 ps slew limit, as the README states.
+This chapter describes release 1.2 of the block, built from commit 25f81c7 (run r25). Release 1.2 is not signed
+off: its sign-off leaves 2 pins on one net over the 320 ps slew limit at SS, TT and FF, as the README states.
 
 Fixed names
 -----------

@@ -295,3 +295,14 @@ did not reach.
      - 0 (router)
      - not read
      - `r24 <r23_split_nets.rst>`_
+   * - r25
+     - 25f81c7 (RTL mends R29 to R31, flow of 3c8a5ed), every stage from an empty build folder
+     - sign-off OPEN (electrical)
+     - +13.2 ps (sign-off)
+     - met (sign-off)
+     - 0
+     - met (sign-off, +4.7 ps)
+     - 0
+     - 0 (router)
+     - not read
+     - `r25 <r25_rtl_mends.rst>`_

@@ -7,21 +7,21 @@ on its own clock. Configuration, invalidations and syncs arrive as packets on a 
 hardened level, top module `iotlb`, on the ASAP7 kit with the routing stack cut to M1 to M7, at 900 MHz on
 `clk_core` and 750 MHz on `clk_fab`, with ten SRAM macros (eight fakeram_256x128 and two fakeram7_64x256).
 
-![Routed block, release 1.1 (run r23)](runs/pictures/r23_final.png)
+![Routed block, release 1.2 (run r25)](runs/pictures/r25_final.png)
 
-This is release 1.1, built from commit 130216f (run r23). **Release 1.1 is not signed off.** Its whole
-`signoff run` ends SIGNOFF OPEN: 27 checks pass and electrical is open, with 2 pins at FF over the 320 ps slew
-limit (worst 321.1 ps) and none at SS or TT. Timing is met in both modes at SS, TT and FF, and every own check
-passes. r23 took r20's stages, which were built from an empty build folder in a clean checkout (synthesis to
-global route at d77c1a7, detailed route at 82be539), and ran the ECO of 130216f, final, GDS, views,
-`signoff run signoff/iotlb.toml -j 7 --record` and `make own-checks` in a checkout of 130216f beside the locked
-limits. Stages up to detailed routing kept their content stamps. Because an item is open, `signoff run --release`
-was not run. Release 1.0 (run r21, commit a270206) left 6 pins at TT and 27 at FF. The die outline set at RTL
-freeze is 280.368 x 190.080 um (53,292.3 um2).
+This is release 1.2, built from commit 25f81c7 (run r25), whose RTL mends the faults R29 to R31 of the design
+review. **Release 1.2 is not signed off.** Its whole `signoff run` (`make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`) ends SIGNOFF OPEN (27 checks pass), with electrical open: 2 pins on one two-load net over the 320 ps
+slew limit at SS, TT and FF (worst 360.0 ps at SS). Timing is met in both modes at SS, TT and FF, the shift mode
+now times `scan_en`, and every own check passes. r25 rebuilt every stage from an empty build folder on 8 threads
+in a checkout beside the locked limits (synthesis to global route at 25f81c7, detailed route onwards with the
+same stage inputs). Because an item is open, `signoff run --release` was not run. Release 1.1 (run r23, commit
+130216f, the RTL before the mends) left 2 pins at FF. The die outline set at RTL freeze is 280.368 x 190.080 um
+(53,292.3 um2).
 
 ## Targets against results
 
-Every figure below comes from run r23 (commit 130216f) unless the row names another run.
+Every figure below comes from run r25 (commit 25f81c7) unless the row names another run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -29,19 +29,19 @@ Every figure below comes from run r23 (commit 130216f) unless the row names anot
 | Hit latency | at most 4 cycles | 4 cycles | `signoff` bench |
 | Bench | every run passes | 16 of 16 items | `signoff` bench |
 | Coverage | 90% of lines and branches | passes | `signoff` coverage |
-| `clk_core` and `clk_fab` setup at SS | met | met in func and shift, worst +10.6 ps (TT +197.4, FF +270.4) | `signoff` slack |
-| Hold at SS, TT and FF | met | met; worst +2.9 ps at FF, +13.4 ps at TT, +24.6 ps at SS | `signoff` slack |
+| `clk_core` and `clk_fab` setup at SS | met | met in func and shift, worst +13.2 ps (TT +185.3, FF +253.5; shift +822.1 at SS, `scan_en` included) | `signoff` slack |
+| Hold at SS, TT and FF | met | met in func and shift; worst +4.7 ps at FF, +13.9 ps at TT, +26.0 ps at SS | `signoff` slack |
 | `clk_core` insertion delay | at most 350 ps | 340.6 ps at SS | `scripts/check_clock.tcl` in `make signoff` |
 | `clk_core` skew | at most 80 ps | 49.6 ps at SS | `scripts/check_clock.tcl` |
 | Clock pin slew | 60 ps | passes | `signoff` clocks |
-| Data slew and capacitance | 320 ps, 23.04 fF | none over at SS or TT; 2 pins at FF (worst 321.1 ps); capacitance passes | `signoff` electrical |
-| Final netlist against the RTL | matches | every item passes (7 of 44,449 points on random cycles) | `signoff` rtl |
-| Static IR drop per rail | at most 3% | 1.05% on VDD (7.34 mV), 0.94% on VSS (6.59 mV), at 42.9 mW | `signoff` power and ir |
+| Data slew and capacitance | 320 ps, 23.04 fF | 2 pins over at SS, TT and FF (360.0, 336.6 and 324.5 ps), both on `net6075`; capacitance passes | `signoff` electrical |
+| Final netlist against the RTL | matches | every item passes (7 of 44,461 points on random cycles) | `signoff` rtl |
+| Static IR drop per rail | at most 3% | 1.08% on VDD (7.59 mV), 0.97% on VSS (6.79 mV), at 42.5 mW | `signoff` power and ir |
 | DRC | clean | clean | `signoff` drc |
 | LVS and routing | clean | clean | `signoff` lvs and routing |
 | SLVT share | at most 28% | 4.1% | `scripts/check_slvt.tcl` |
 | Grid tracks on M6 and M7 | at most 30% | 16.3% and 29.6% | `scripts/check_grid_tracks.tcl` |
-| Cells | about 50,000 planned; at most 100,000 | passes (71,463 cells after synthesis) | `signoff` size |
+| Cells | about 50,000 planned; at most 100,000 | passes (71,831 cells after synthesis) | `signoff` size |
 
 The run records are in `runs/`. r07 (`runs/r07_frozen_rtl.rst`) is the last full pass on the frozen RTL, and r08
 (`runs/r08_clock_tree.rst`) is the clock tree redesign on r07's placement. r09 to r11 (`runs/r09_own_tree.rst`)
@@ -55,30 +55,31 @@ macro timing at SS and FF rests on it too.
 ## What is closed and what is open
 
 Closed: the specification and interface chapters, the design review table, the Murphi models, the RTL (frozen
-at dc2a28c and changed after freeze at dc74566 for the routed timing and electrical reports of r07), the
+at dc2a28c, changed after freeze at dc74566 for the routed timing and electrical reports of r07, and at 25f81c7
+for the faults R29 to R31: a table write racing a walk's lookup, a walk restarted with no request, and the
+walk-cache fill way), the
 testbench with its reference model, mutants and coverage in CI, the constraints by mode, synthesis, floorplan
 with the frozen die outline, power grid, scan insertion and stitching, the project's own clock tree (gates at the
 centre of their registers, levels by location, trunk from the southwest pin, balanced on global routes), global
 and detailed routing with no overflow and no violation, the post-route ECO (buffers and sizing with every wire
-routed again, then threshold swaps), fill, GDS, hand-off views, the integration notes and the grid track note
-(figures from r23 by `make handoff-figures`), and a whole sign-off run in both modes at every corner with timing
-met.
+routed again, then threshold swaps), fill, GDS, hand-off views, and a whole sign-off run in both modes at every corner with timing
+met, `scan_en` timed in the shift mode (R32) and `make signoff` failing when `signoff run` fails (R33).
 
 Open:
 
-- Slew (`signoff/pending`): 2 pins at FF over 320 ps in r23 (worst 321.1 ps), both AOI22 inputs on a 43-load
-  select net that the ECO's repair buffered on its placement estimate. The ECO now splits every scan-enable net
-  over 200 ps by location first, which cleared r21's 33 pins on those nets. Slew reads higher at FF than at SS
-  because the cells' input capacitance is about a fifth higher in the FF Liberty. r24, whose ECO also splits
-  heavy nets over 280 ps (commit 3c8a5ed, the current flow), has no slew miss at any corner, and its sign-off
-  passes every check but rtl.
-- RTL comparison (`signoff/pending`): in r24's whole run the rtl check found 2 outputs and 682 registers that
-  differ and left 108 of the netlist's registers without a partner, while gatesim, equiv and lvs passed on the
-  same netlist. It is not yet understood, nor run alone on r24. r23 therefore stays the release database.
+- Slew (`signoff/pending`): in r25 the A and A1 inputs of `_100846_` and `_099411_` on `net6075` read 360.0 ps
+  at SS, 336.6 ps at TT and 324.5 ps at FF, over the 320 ps limit. `place6075`, a BUFx3 that placement repair
+  added, drives the two loads over 110 um. The ECO splits only nets of more than 16 loads, and its last route
+  takes every wire up again after the repair has judged them. A buffer half way along the net, added by a
+  scripted ECO on the routed database with only that net routed again, is the planned fix; it is not written yet.
+- The integration notes and the grid track note still carry the figures of r23 (release 1.1). `make
+  handoff-figures` was not run on r25.
 - CI takes about 39 minutes against the 20-minute aim (2,353 s in a local run of dde07a6), most of it the
   placement of the full-size block, which the bench, mutants and coverage now run beside.
-- The rtl check failed inside r12's whole run, though it passes alone on every database of r12 and passed in
-  the whole runs of r20, r21 and r23. Why r12's run failed is not known. `make rtl-alone` runs it by itself.
+- The rtl check failed inside the whole runs of r12 and r24 (2 outputs and 682 registers differing, registers
+  left without a partner) while gatesim, equiv and lvs passed on the same netlists, and it passed alone on r12's
+  databases and in the whole runs of r20, r21, r23 and r25. Why is not known; r24's database was not kept.
+  `make rtl-alone` runs the check by itself.
 
 The project's own checks stand where `signoff` measures nothing: `scripts/check_clock.tcl` (insertion and skew),
 `scripts/check_slvt.tcl`, `scripts/check_grid_tracks.tcl`, `scripts/check_gds_layers.py`,
