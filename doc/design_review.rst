@@ -124,7 +124,7 @@ updated from the runs as they are done.
      - M7 and M5 share 17 mV, denser M5 straps run over the macro columns and the logic, and the grid is sized from
        the first measured power.
      - IR estimate at placement fed only at the M7 strap ends, then the sign-off ir check
-     - Passes: sign-off ir reads 7.34 mV on VDD (1.05%) and 6.59 mV on VSS at 42.9 mW (release 1.1 run r23, commit 130216f)
+     - Passes: sign-off ir reads 7.59 mV on VDD (1.08%) and 6.79 mV on VSS at 42.5 mW (release 1.2 run r25, commit 25f81c7)
 
    * - R13
      - A hand-built trunk with CTS below its taps leaves gated branches unbalanced, and SRAMs on a tree of their
@@ -133,7 +133,7 @@ updated from the runs as they are done.
      - CTS builds the tree from the pin. The SRAM clock pins are detached before CTS and hung on the register tree
        afterwards. Clock gates serve groups of at least 8 flops.
      - Project insertion and skew script on every clock-tree run
-     - Passes: 49.6 ps of skew at SS on the routed tree (release 1.1 run r23, commit 130216f); r06 had
+     - Passes: 58.0 ps of skew at SS on the routed tree (release 1.2 run r25, commit 25f81c7); r06 had
        165.0 ps before the tree was redesigned (r08, r09)
 
    * - R14
@@ -141,7 +141,7 @@ updated from the runs as they are done.
      - Serious
      - 330 ps planned, split by path length and measured with the sign-off derates.
      - Project insertion and skew script on every clock-tree run
-     - Passes: 340.6 ps at SS on the routed tree (release 1.1 run r23, commit 130216f); r06 had 426.6 ps
+     - Fails by 2.4 ps: 352.4 ps at SS on the routed tree (release 1.2 run r25, commit 25f81c7; 340.6 ps in r23); r06 had 426.6 ps
 
    * - R15
      - The plan described ``cells`` as a ceiling, but the size check multiplies it by 1.5.

@@ -137,3 +137,30 @@ left 7 of 44,461 points to 64 random runs, which found no difference.
 
 The pictures are r25's final layout, its clock nets alone (``make pictures``) and the congestion map of its global
 route.
+
+Own checks
+----------
+
+The own checks ran after the sign-off run, inside ``make signoff``, which then failed (status 2) on the first of
+them, so the target's new exit status was seen on a real failure:
+
+.. code-block:: text
+
+    FAIL insertion 352.4 ps (limit 350), skew 58.0 ps (limit 80) over 13404 sinks at the slow corner
+    PASS SLVT 2806 of 76493 placed cells (3.7%, limit 28%)
+    PASS M6: 485 of 2970 tracks under supply shapes (16.3%, limit 30%), 97 shapes, spacing 0.032 um
+    PASS M7: 1296 of 4381 tracks under supply shapes (29.6%, limit 30%), 144 shapes, spacing 0.032 um
+    PASS scan shift: all 9 chains flush, 14242 flops, 122 s in all
+    PASS reset-sim on the rtl, 8 s in all
+    PASS reset-sim on the netlist, 40 s in all
+
+The ``clk_core`` insertion delay, with the 5% late derate at SS, is 2.4 ps over the specification's 350 ps (r23:
+340.6 ps, r20: 337.4 ps). The tree stage is unchanged since r20; the clock tree stage balanced to a target of
+339.7 ps on placement parasitics. The cause was not read in this run.
+
+Next
+----
+
+- A scripted ECO on the routed database: a buffer half way along ``net6075``, that net alone routed again.
+- Read the latest ``clk_core`` sinks against r23's and bring the insertion delay under 350 ps.
+- ``make handoff-figures`` on r25, and the integration and grid track notes from it.

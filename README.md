@@ -12,8 +12,9 @@ hardened level, top module `iotlb`, on the ASAP7 kit with the routing stack cut 
 This is release 1.2, built from commit 25f81c7 (run r25), whose RTL mends the faults R29 to R31 of the design
 review. **Release 1.2 is not signed off.** Its whole `signoff run` (`make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record`) ends SIGNOFF OPEN (27 checks pass), with electrical open: 2 pins on one two-load net over the 320 ps
-slew limit at SS, TT and FF (worst 360.0 ps at SS). Timing is met in both modes at SS, TT and FF, the shift mode
-now times `scan_en`, and every own check passes. r25 rebuilt every stage from an empty build folder on 8 threads
+slew limit at SS, TT and FF (worst 360.0 ps at SS). Timing is met in both modes at SS, TT and FF, and the shift mode
+now times `scan_en`. One own check fails: the `clk_core` insertion delay reads 352.4 ps at SS against the
+specification's 350 ps. r25 rebuilt every stage from an empty build folder on 8 threads
 in a checkout beside the locked limits (synthesis to global route at 25f81c7, detailed route onwards with the
 same stage inputs). Because an item is open, `signoff run --release` was not run. Release 1.1 (run r23, commit
 130216f, the RTL before the mends) left 2 pins at FF. The die outline set at RTL freeze is 280.368 x 190.080 um
@@ -31,15 +32,15 @@ Every figure below comes from run r25 (commit 25f81c7) unless the row names anot
 | Coverage | 90% of lines and branches | passes | `signoff` coverage |
 | `clk_core` and `clk_fab` setup at SS | met | met in func and shift, worst +13.2 ps (TT +185.3, FF +253.5; shift +822.1 at SS, `scan_en` included) | `signoff` slack |
 | Hold at SS, TT and FF | met | met in func and shift; worst +4.7 ps at FF, +13.9 ps at TT, +26.0 ps at SS | `signoff` slack |
-| `clk_core` insertion delay | at most 350 ps | 340.6 ps at SS | `scripts/check_clock.tcl` in `make signoff` |
-| `clk_core` skew | at most 80 ps | 49.6 ps at SS | `scripts/check_clock.tcl` |
+| `clk_core` insertion delay | at most 350 ps | **352.4 ps at SS, over the limit** | `scripts/check_clock.tcl` in `make signoff` |
+| `clk_core` skew | at most 80 ps | 58.0 ps at SS | `scripts/check_clock.tcl` |
 | Clock pin slew | 60 ps | passes | `signoff` clocks |
 | Data slew and capacitance | 320 ps, 23.04 fF | 2 pins over at SS, TT and FF (360.0, 336.6 and 324.5 ps), both on `net6075`; capacitance passes | `signoff` electrical |
 | Final netlist against the RTL | matches | every item passes (7 of 44,461 points on random cycles) | `signoff` rtl |
 | Static IR drop per rail | at most 3% | 1.08% on VDD (7.59 mV), 0.97% on VSS (6.79 mV), at 42.5 mW | `signoff` power and ir |
 | DRC | clean | clean | `signoff` drc |
 | LVS and routing | clean | clean | `signoff` lvs and routing |
-| SLVT share | at most 28% | 4.1% | `scripts/check_slvt.tcl` |
+| SLVT share | at most 28% | 3.7% | `scripts/check_slvt.tcl` |
 | Grid tracks on M6 and M7 | at most 30% | 16.3% and 29.6% | `scripts/check_grid_tracks.tcl` |
 | Cells | about 50,000 planned; at most 100,000 | passes (71,831 cells after synthesis) | `signoff` size |
 
@@ -72,6 +73,9 @@ Open:
   added, drives the two loads over 110 um. The ECO splits only nets of more than 16 loads, and its last route
   takes every wire up again after the repair has judged them. A buffer half way along the net, added by a
   scripted ECO on the routed database with only that net routed again, is the planned fix; it is not written yet.
+- `clk_core` insertion delay (own check): 352.4 ps at SS with the 5% late derate in r25, 2.4 ps over the
+  specification's 350 ps (r23: 340.6 ps), with 58.0 ps of skew. Sign-off's clocks check passes. The tree stage
+  was not changed; why its latest sink lands later than in r23 has not been read yet.
 - The integration notes and the grid track note still carry the figures of r23 (release 1.1). `make
   handoff-figures` was not run on r25.
 - CI takes about 39 minutes against the 20-minute aim (2,353 s in a local run of dde07a6), most of it the
