@@ -50,7 +50,7 @@ are the full pass on the RTL after freeze with that tree. r12 to r16 (`runs/r12_
 run from an empty build folder with the port hold margin and the two-session threshold swaps. r17 to r20
 (`runs/r17_slew_rtl_release.rst`) are the slew trials, the rtl check by stage and the run from an empty build
 folder. r21 and r22 (`runs/r21_full_eco.rst`) are the full ECO, and r23 and r24 (`runs/r23_split_nets.rst`)
-split the slow nets by location in it. fakeram's Liberty has a typical view only, so the
+split the slow nets by location in it. r25 (`runs/r25_rtl_mends.rst`) lays out the RTL mends from an empty build folder. fakeram's Liberty has a typical view only, so the
 macro timing at SS and FF rests on it too.
 
 ## What is closed and what is open
