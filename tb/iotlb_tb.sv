@@ -3368,6 +3368,9 @@ module iotlb_tb;
     page_ref   fourth[$];
     page_ref   walkers[$];
     bit [63:0] walker_leaf[$];
+    page_ref   s1_walkers[$];
+    bit [63:0] s1_walker_leaf[$];
+    page_ref   s1_warm[$];
     bit        pool_set[256];
     bit [47:0] s2_block;
     bit [47:0] s2_page;
@@ -3375,6 +3378,7 @@ module iotlb_tb;
     longint    figure[string];
     bit        monitor;
     longint    fab_answer_at[bit [63:0]];
+    int        fab_reads;
 
     a = make_vm(0, 16'h0A11);
     b = make_vm(1, 16'h0B22);
@@ -3444,6 +3448,24 @@ module iotlb_tb;
       ipa = map_page(b1, va, 3'b111, 3'b111, 0);
       walkers.push_back(page_of(b1, va));
       walker_leaf.push_back(model.peek(s2_desc(b, ipa, 3)));
+    end
+
+    // Map 192 pages of VM A's first context into one level-3 table, with final IPAs inside the 1 GiB stage-2
+    // block: 96 to measure and 96 to walk first. The stage-2 walk cache holds the block in the set of the IPA
+    // that was walked, so warm page n has the IPA bits [19:12] of measured page n. Once the warm pages have been
+    // walked, the table's level-2 descriptor is in the stage-1 walk cache and the block in every measured
+    // page's stage-2 set, so each measured walk reads only its stage-1 leaf descriptor and then finds its final
+    // IPA in the stage-2 walk cache.
+    for (int n = 0; n < 192; n++) begin
+      bit [47:0] va;
+      va = 48'h0000_A000_0000 + 48'(n) * 48'h1000;
+      map_s1(a1, va, 3, s2_block + 48'h3000_0000 + 48'(n / 96) * 48'h10_0000 + 48'(n % 96) * 48'h1000, 3'b111, 0);
+      if (n < 96) begin
+        s1_walkers.push_back(page_of(a1, va));
+        s1_walker_leaf.push_back(model.peek(s1_desc(a1, va, 3)));
+      end else begin
+        s1_warm.push_back(page_of(a1, va));
+      end
     end
 
     power_on();
@@ -3628,33 +3650,52 @@ module iotlb_tb;
     fork
       while (monitor) begin
         @(posedge clk_fab);
+        if (walk_req_valid && walk_req_ready)
+          fab_reads++;
         if (walk_rsp_valid && walk_rsp_ready && fab_answer_at.exists(walk_rsp_data) && fab_answer_at[walk_rsp_data] < 0)
           fab_answer_at[walk_rsp_data] = core_cycle;
       end
     join_none
 
-    for (int pass = 0; pass < 4; pass++) begin
+    // Passes 0 to 3 end each walk on its final IPA's stage-2 leaf; passes 4 and 5, under hits, end it on its
+    // stage-1 leaf, after which the walk probes the stage-2 walk cache for its final IPA.
+    for (int pass = 0; pass < 6; pass++) begin
       bit        hits;
+      bit        s1_last;
       int        burst;
       string     mode;
       longint    lowest;
       longint    highest;
       longint    total;
       int        count;
+      int        reads_low;
+      int        reads_high;
       int        patterns[string];
       int        e;
 
       e = errors;
-      hits = pass % 2 == 0;
-      burst = pass < 2 ? 1 : 6;
-      mode = {hits ? "hits" : "no_hits", burst == 1 ? " one walk at a time" : " six walks at once"};
+      s1_last = pass >= 4;
+      hits = s1_last || pass % 2 == 0;
+      burst = pass < 2 || pass == 4 ? 1 : 6;
+      mode = {hits ? "hits" : "no_hits", burst == 1 ? " one walk at a time" : " six walks at once",
+              s1_last ? ", stage-1 leaf last" : ""};
       lowest = 1 << 30;
       highest = 0;
       total = 0;
       count = 0;
+      reads_low = 1 << 30;
+      reads_high = 0;
       traffic_pool = pool;
       traffic_pct = hits ? 100 : 0;
       wait_core(64);
+      if (pass == 4) begin
+        foreach (s1_warm[k]) begin
+          longint warm;
+          warm = request(s1_warm[k].vmid, s1_warm[k].asid, s1_warm[k].va);
+          wait_answer(warm, 4000, "walk answers: the walks that fill the walk caches");
+        end
+        wait_core(40);
+      end
 
       for (int round = 0; round < 48 / burst; round++) begin
         longint    serial[$];
@@ -3662,14 +3703,23 @@ module iotlb_tb;
         longint    closed[$];
         bit        done;
         int        n;
+        int        reads_at;
 
-        // Every page is new, so each walk reads its final IPA's stage-2 leaf last.
+        reads_at = fab_reads;
+        // In passes 0 to 3 every page is new, so each walk reads its final IPA's stage-2 leaf last.
         for (int k = 0; k < burst; k++) begin
           int w;
-          w = pass * 48 + round * burst + k;
-          leaf.push_back(walker_leaf[w]);
-          fab_answer_at[leaf[k]] = -1;
-          serial.push_back(request(walkers[w].vmid, walkers[w].asid, walkers[w].va));
+          if (s1_last) begin
+            w = (pass - 4) * 48 + round * burst + k;
+            leaf.push_back(s1_walker_leaf[w]);
+            fab_answer_at[leaf[k]] = -1;
+            serial.push_back(request(s1_walkers[w].vmid, s1_walkers[w].asid, s1_walkers[w].va));
+          end else begin
+            w = pass * 48 + round * burst + k;
+            leaf.push_back(walker_leaf[w]);
+            fab_answer_at[leaf[k]] = -1;
+            serial.push_back(request(walkers[w].vmid, walkers[w].asid, walkers[w].va));
+          end
         end
 
         done = 1'b0;
@@ -3687,6 +3737,10 @@ module iotlb_tb;
         if (!done) begin
           fail($sformatf("walk answers %s: no response within %0d cycles", mode, n));
           break;
+        end
+        if (burst == 1) begin
+          reads_low = fab_reads - reads_at < reads_low ? fab_reads - reads_at : reads_low;
+          reads_high = fab_reads - reads_at > reads_high ? fab_reads - reads_at : reads_high;
         end
 
         foreach (serial[k]) begin
@@ -3717,6 +3771,8 @@ module iotlb_tb;
       wait_idle(4000, "walk answers");
       $display("RESULT walk answer latency %s: min %0d max %0d mean %0.1f cycles over %0d walks", mode, lowest,
                highest, real'(total) / real'(count > 0 ? count : 1), count);
+      if (burst == 1)
+        $display("RESULT walk answer reads %s: %0d to %0d reads a walk", mode, reads_low, reads_high);
       foreach (patterns[text])
         $display("RESULT walk answer %s: closed cycles after the fabric answer at%s, in %0d walks", mode, text,
                  patterns[text]);
