@@ -315,8 +315,8 @@ Resets
 ``rst_core_n`` enters at the south edge and ``rst_fab_n`` at the east edge. Both clocks must run while either reset is
 low. The block synchronises each reset to its own clock, so you can assert and release ``rst_core_n`` and
 ``rst_fab_n`` at any time and in any order, alone or together. Hold each reset low for at least the time that the
-Interface chapter, section Resets, gives (16 cycles of ``clk_fab``, 21.3 ns at 750 MHz). A pulse shorter than that is
-not allowed, so the reset nets must be free of glitches. A request accepted before a core reset takes effect is not
+Interface chapter, section Resets, gives (16 cycles of ``clk_fab`` and of ``clk_core``, whichever is longer: 21.3 ns
+at 750 MHz and 900 MHz). A pulse shorter than that is not allowed, so the reset nets must be free of glitches. A request accepted before a core reset takes effect is not
 answered, so the cluster must treat its outstanding requests as lost. After a core reset, ``xlt_req_ready`` and
 ``cmd_ready`` stay low while the caches are cleared (at most 400 ``clk_core`` cycles).
 

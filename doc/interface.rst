@@ -295,9 +295,12 @@ stream holds ``xlt_req_ready`` low for one cycle, so fills and sweeps never star
 A walk answers after its leaf fill has been written (at once when it ends in a fault), and only then competes for
 the response port. An answer that has waited 16 cycles for a free slot likewise holds ``xlt_req_ready`` low for one
 cycle, and the slot that this frees reaches the answer 5 cycles later. Under an unbroken hit stream, with
-``xlt_rsp_ready`` high and no sweep running, a walk's response is therefore transferred at most 58 ``clk_core``
+``xlt_rsp_ready`` high and no sweep running, a walk's response is therefore transferred at most 63 ``clk_core``
 cycles after the fabric's answer to its last read when no other walk fills, and 27 cycles later for each other
-walk whose fill goes first, so at most 193 cycles with all six walks answering together.
+walk whose probe or fill goes first, so at most 198 cycles with all six walks answering together. The 63 cycles
+are those of a walk whose last read is its stage-1 leaf: it then probes the stage-2 walk cache for its final IPA
+before its leaf fill. A walk whose last read is a stage-2 descriptor needs 5 cycles less. The worst case
+measured (Verification, Results, ``sweep_cost``) is 63 cycles for a lone walk and 197 with six at once.
 
 Misses
 ~~~~~~
@@ -513,7 +516,7 @@ of its flop (SDFHx1_ASAP7_75t_L) at the slow corner for slews up to 80 ps, from 
        waiting on a read issue it again once the fabric side has left reset. Hits, commands and the caches are not
        affected.
    * - Both together
-     - 16 cycles of ``clk_fab``
+     - 16 cycles of ``clk_fab`` (and of ``clk_core``)
      - Everything above.
 
 The minimum covers the two-flop synchroniser into each domain and the round trip of the walk port's reset

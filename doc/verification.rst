@@ -413,11 +413,14 @@ all six stage-2 sets. The first failures on 4bc6012 are shown below.
    BENCH FAIL case_s1_walk_cache_ways, set 40: level-2 descriptors of VA 400408000000 and 400448000000 read 1
    and 1 more times after both were filled into a free set, expected none (core cycle 2845, 3164.446 ns)
 
-``+test=sweep_cost``, run by hand (``+verilator+seed+1 +test=sweep_cost``, seeds 1 to 3) on the RTL of 25f81c7 with
-the bench of commit 35d1fc4, gives the sweep figures of the Specification's Command unit and sweep engine
-section and the walk answer figures of the Interface's Lookup timing section. Under an unbroken hit stream a
-lone walk's response left 58 cycles after the fabric's answer to its last read, and with six walks at once 51
-to 191 cycles (186 and 181 on seeds 2 and 3). Without hits the figures were 21, and 21 to 63.
+``+test=sweep_cost``, run by hand (``+verilator+seed+N +seed=N +test=sweep_cost``, seeds 1 to 3) on the RTL of
+25f81c7 with the bench of commit 97afd37, gives the sweep figures of the Specification's Command unit and sweep
+engine section and the walk answer figures of the Interface's Lookup timing section. Under an unbroken hit
+stream a lone walk whose last read was a stage-2 descriptor answered 58 cycles after the fabric's answer to that
+read, and a lone walk that made one read, its stage-1 leaf, and then found its final IPA in the stage-2 walk
+cache answered 63 cycles after it, in each of 48 walks on every seed. With six walks at once the figures were
+51 to 191 cycles (186 and 181 on seeds 2 and 3) and 56 to 195 cycles (196 and 197). Without hits they were 21,
+and 21 to 63 (59 and 64).
 
 With ``+fab_ratio=0.5`` and ``+fab_ratio=3.0`` (``clk_fab`` at half and three times the ``clk_core`` period,
 seed 1, commit 2584062), ``workload``, ``miss``, ``inv_s1``, ``inv_s2``, ``backpressure``, ``errors`` and
@@ -469,7 +472,7 @@ What is not checked
 - The 13,000-cycle SYNC bound is checked only in R1. Elsewhere a wait for a SYNC allows 12,000 cycles, less than
   the bound, so a design that met the bound with slower sweeps could fail those waits. The 1,000 cycles of
   ``case_sync_rsp_ready_low`` (no invalidation, no response in the block) are a bound of the bench's own choice.
-  ``case_answer_hold`` allows 150 cycles from the walk's last fabric answer, more than the 58 cycles that the
+  ``case_answer_hold`` allows 150 cycles from the walk's last fabric answer, more than the 63 cycles that the
   Interface chapter gives for one walk, so that bound is not checked.
 - ``+test=sweep_cost`` measures sweep costs and walk answer latency and prints them, but asserts no bound, and it
   is not one of the twelve runs of ``design.json``. The worst sweep that the Specification derives (two full
