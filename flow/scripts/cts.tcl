@@ -117,17 +117,22 @@ proc net_sinks {net} {
 }
 
 # Build each clock's tree
-# Every register hangs on a leaf driver at the centre of at most CTS_LEAF_SIZE registers:
-# a clock gate (cloned for each group of its registers) or, for ungated registers, a leaf
-# buffer. A gate thus takes the place of the leaf level and is no deeper than an ungated
-# register. Each SRAM clock pin gets a leaf buffer of its own beside it. Levels of buffers
-# drive the leaf drivers, and a trunk of buffers runs from the clock pin to the root, which
-# is its last buffer. Every sink is therefore at the same depth.
+# Every register hangs on a leaf driver at the centre of its group of registers: a clock gate
+# (cloned for each group of at most CTS_GATE_LEAF_SIZE of its registers) or, for ungated
+# registers, a leaf buffer (at most CTS_LEAF_SIZE). A gate thus takes the place of the leaf level
+# and is no deeper than an ungated register. A gate is slower than a leaf buffer under the same
+# load, and the tree is balanced up to its slowest leaf, so gates get the smaller groups: on
+# r25's routed tree at SS a gate of 24 registers took 45 ps from its clock pin to its latest sink
+# and set the insertion delay, against 30 ps for a gate of 9 and 20 ps for a leaf buffer of 14.
+# Each SRAM clock pin gets a leaf buffer of its own beside it. Levels of buffers drive the leaf
+# drivers, and a trunk of buffers runs from the clock pin to the root, which is its last buffer.
+# Every sink is therefore at the same depth.
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
 set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_CELL)]
 set sram_master [[ord::get_db] findMaster $::env(CTS_SRAM_CELL)]
 set level_master [[ord::get_db] findMaster $::env(CTS_LEVEL_CELL)]
 set leaf_size $::env(CTS_LEAF_SIZE)
+set gate_leaf_size $::env(CTS_GATE_LEAF_SIZE)
 set leaf_span [expr {$::env(CTS_LEAF_DIAMETER) * $dbu}]
 set trunk_hop [expr {$::env(CTS_TRUNK_HOP_UM) * $dbu}]
 set tree_nets {}
@@ -146,7 +151,7 @@ foreach clock_port {clk_core clk_fab} {
   foreach gate $gates {
     $gate swapMaster $gate_master
     set gated [[$gate findITerm GCLK] getNet]
-    set parts [split_sinks [net_sinks $gated] $leaf_size $leaf_span]
+    set parts [split_sinks [net_sinks $gated] $gate_leaf_size $leaf_span]
     foreach part $parts {
       if {$part ne [lindex $parts 0]} {
         set clone [odb::dbInst_create $block $gate_master [$gate getName]_clone_[incr clone_count]]
