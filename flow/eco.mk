@@ -26,14 +26,17 @@ ECO_SE_TRUNK_SPAN ?= 120
 ECO_SE_BUFFER ?= BUFx6f_ASAP7_75t_L
 ECO_CAP_MARGIN ?= 10
 # The route stage (5_2_eco_route): repair slew, capacitance, setup and hold with buffers and
-# sizing on the routed parasitics, then route again on the guides. ECO_UNROUTE=all destroys
-# every signal wire first and keeps the global guides, so that the router starts as it did in
-# detailed routing; touched destroys only the wires of nets whose pins changed, which stopped on
-# DRT-1231 at pins of untouched nets in each attempt on r10's block (r14). ECO_ROUTE=0 leaves the
-# stage out, and the swap stage then reads the routed block.
+# sizing on the routed parasitics, then route again. ECO_UNROUTE=touched destroys only the wires
+# of nets whose pins changed, so every other net keeps the route on which the repairs judged it;
+# all destroys every signal wire and keeps the global guides, so that the router starts as it did
+# in detailed routing, and the new routes are then not those that were judged (r25: a 110 um net
+# at 374.1 ps at SS after the route). A touched route can stop on DRT-1231 at a pin of an untouched
+# net beside a new cell (r14); the stage then runs again with that net unrouted, up to
+# ECO_ROUTE_ATTEMPTS times. ECO_ROUTE=0 leaves the stage out, and the swap stage then reads the
+# routed block.
 ECO_ROUTE ?= 1
-ECO_UNROUTE ?= all
-ECO_ROUTE_ATTEMPTS ?= 3
+ECO_UNROUTE ?= touched
+ECO_ROUTE_ATTEMPTS ?= 4
 ECO_TIE_PORTS ?= TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H
 # The swap stage (5_2_eco): threshold swaps for setup and for slew, which keep every wire
 # Slew target (ps) of the threshold swaps on drivers of slow pins, below the 320 ps limit
@@ -59,10 +62,10 @@ ECO_SWAP_SETTINGS := $(ROUTE_COMMON) $(ECO_COMMON_SETTINGS) ECO_SETUP_MARGIN=$(E
   GRT_ADJUSTMENT=$(GRT_ADJUSTMENT)
 ECO_COMMON_ENV := ECO_CORNERS='$(ECO_CORNERS)' ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_UNROUTE=$(ECO_UNROUTE) \
   ECO_TIE_PORTS='$(ECO_TIE_PORTS)' ECO_SLEW_TARGET=$(ECO_SLEW_TARGET)
-ECO_ROUTE_ENV := $(ECO_COMMON_ENV) $(ECO_SE_SETTINGS) ECO_SETUP_MARGIN=$(ECO_ROUTE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_ROUTE_HOLD_MARGIN) ECO_MOVES=all ECO_INPUT=$(ECO_INPUT) ECO_SPEF=$(BUILD)/5_route.spef \
+ECO_ROUTE_ENV := $(ECO_COMMON_ENV) $(ECO_SE_SETTINGS) ECO_SETUP_MARGIN=$(ECO_ROUTE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_ROUTE_HOLD_MARGIN) ECO_MOVES=all ECO_STAGE=5_2_eco_route ECO_INPUT=$(ECO_INPUT) ECO_SPEF=$(BUILD)/5_route.spef \
   ECO_OUTPUT=$(ECO_ROUTE_OUTPUT) ECO_SUMMARY=$(BUILD)/reports/5_2_eco_route.rpt
 ECO_SWAP_SPEF := $(basename $(ECO_SWAP_INPUT)).spef
-ECO_SWAP_ENV := $(ECO_COMMON_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MOVES=vt_swap ECO_INPUT=$(ECO_SWAP_INPUT) ECO_SPEF=$(ECO_SWAP_SPEF) \
+ECO_SWAP_ENV := $(ECO_COMMON_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MOVES=vt_swap ECO_STAGE=5_2_eco ECO_INPUT=$(ECO_SWAP_INPUT) ECO_SPEF=$(ECO_SWAP_SPEF) \
   ECO_OUTPUT=$(BUILD)/5_2_eco.odb ECO_SUMMARY=$(BUILD)/reports/5_2_eco.rpt
 
 .PHONY: eco eco-route
@@ -129,3 +132,70 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/stamps/eco.sha
 	@if grep -E '^\[ERROR' $(BUILD)/logs/5_2_eco.log $(BUILD)/logs/5_2_eco_swap.log; then \
 	  mv -f $@ $@.failed; exit 1; fi
 	@cat $(BUILD)/reports/5_2_eco.rpt
+
+# Slew and capacitance on the released routes (5_3_slew)
+# The last routing step of the ECO route stage takes every wire up again after its repair has
+# judged them, and the threshold swaps change drivers after that (r25: a 110 um net left at
+# 374.1 ps at SS after the route, 360.0 ps after the swaps). This stage judges every net on the
+# extracted routes of the swapped block. With no pin over its slew or capacitance limit at any
+# corner it passes the block on unchanged. Otherwise it repairs the nets of those pins, reroutes
+# only the nets whose pins changed, extracts the result and judges it again, for up to
+# SLEW_ROUNDS rounds of repair. A pin still over a limit after the last round stops the stage.
+SLEW_INPUT := $(BUILD)/5_2_eco.odb
+SLEW_OUTPUT := $(BUILD)/5_3_slew.odb
+SLEW_ROUNDS ?= 2
+# The repair holds every other net and buffers the nets over a limit wherever their wire is
+# longer than ECO_SLEW_WIRE_UM um, and sizes them to ECO_SLEW_REPAIR_MARGIN percent inside the
+# limits on the placement estimate, which reads a long net's slew low (r25: a net of 361 ps routed
+# was under the limit on it).
+ECO_SLEW_WIRE_UM ?= 40
+ECO_SLEW_REPAIR_MARGIN ?= 30
+SLEW_SETTINGS := $(ROUTE_COMMON) ECO_CORNERS=$(ECO_CORNERS) ECO_SLEW_WIRE_UM=$(ECO_SLEW_WIRE_UM) \
+  ECO_SLEW_REPAIR_MARGIN=$(ECO_SLEW_REPAIR_MARGIN) SLEW_ROUNDS=$(SLEW_ROUNDS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
+  ECO_TIE_PORTS='$(ECO_TIE_PORTS)' GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) DRT_END_ITERATION=$(DRT_END_ITERATION) \
+  FILL_CELLS=$(FILL_CELLS)
+SLEW_ENV := ECO_CORNERS='$(ECO_CORNERS)' ECO_SLEW_WIRE_UM=$(ECO_SLEW_WIRE_UM) ECO_SLEW_REPAIR_MARGIN=$(ECO_SLEW_REPAIR_MARGIN) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+  ECO_UNROUTE=touched ECO_TIE_PORTS='$(ECO_TIE_PORTS)' ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) $(ECO_SE_SETTINGS) \
+  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_MOVES=slew ECO_STAGE=5_3_slew ECO_SPEF=$(BUILD)/5_3_slew_input.spef
+
+.PHONY: slew
+slew: $(SLEW_OUTPUT)
+
+$(eval $(call stamp,$(BUILD)/stamps/slew.sha,\
+  $(SLEW_INPUT) $(PNR_SDC) $(PNR_RC_TCL) $(RCX_RULES) $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_SCRIPTS)/eco_slew.tcl $(ROUTE_SCRIPTS)/eco_common.tcl \
+  $(ROUTE_SCRIPTS)/eco_split.tcl $(ROUTE_SCRIPTS)/extract.tcl $(PNR_COMMON),$(SLEW_SETTINGS)))
+$(BUILD)/stamps/slew.sha: $(SLEW_INPUT)
+
+# Each round extracts its input, judges it and, while rounds are left, repairs and reroutes it
+# (exit 4). Exit 3 is a route stopped by DRT-1231, run again up to ECO_ROUTE_ATTEMPTS times with
+# the pin's net unrouted; exit 0 is a block with no pin over a limit, which becomes the output.
+$(SLEW_OUTPUT): $(BUILD)/stamps/slew.sha
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@rm -f $@ $(BUILD)/5_3_slew_round*.odb $(BUILD)/reports/5_3_slew_no_access.txt $(BUILD)/reports/5_3_slew*.rpt
+	@input=$(SLEW_INPUT); \
+	for round in $$(seq 1 $$(($(SLEW_ROUNDS) + 1))); do \
+	  repair=$$([ $$round -le $(SLEW_ROUNDS) ] && echo 1 || echo 0); \
+	  output=$(BUILD)/5_3_slew_round$$round.odb; \
+	  echo "slew: round $$round extracts $$input, log $(BUILD)/logs/5_3_slew_extract$$round.log"; \
+	  rm -f $(BUILD)/5_3_slew_input.spef; \
+	  env EXTRACT_DB=$$input EXTRACT_SPEF=$(BUILD)/5_3_slew_input.spef $(ROUTE_OPENROAD) $(ROUTE_SCRIPTS)/extract.tcl \
+	    > $(BUILD)/logs/5_3_slew_extract$$round.log 2>&1 || { tail -20 $(BUILD)/logs/5_3_slew_extract$$round.log; exit 1; }; \
+	  for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	    log=$(BUILD)/logs/5_3_slew_round$$round.log; \
+	    echo "slew: round $$round judges$$([ $$repair = 1 ] && echo ' and repairs'), log $$log"; \
+	    /usr/bin/time -o $$log.time -f "slew: round $$round took %e s, peak %M KB" \
+	      env $(SLEW_ENV) ECO_SLEW_REPAIR=$$repair ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	      ECO_SUMMARY=$(BUILD)/reports/5_3_slew_round$$round.rpt $(ROUTE_OPENROAD) $(ROUTE_SCRIPTS)/eco.tcl > $$log 2>&1; \
+	    status=$$?; cat $$log.time; \
+	    if [ $$status -ne 3 ]; then break; fi; \
+	    cp $$log $(BUILD)/logs/5_3_slew_round$${round}_attempt$$attempt.log; \
+	    echo "slew: attempt $$attempt stopped on a pin without access, running again"; \
+	  done; \
+	  if grep -E '^\[ERROR' $$log; then exit 1; fi; \
+	  head -1 $(BUILD)/reports/5_3_slew_round$$round.rpt; \
+	  if [ $$status -eq 0 ]; then cp $$output $@; echo "slew: $$output has no pin over a limit"; exit 0; fi; \
+	  if [ $$status -ne 4 ]; then tail -20 $$log; exit 1; fi; \
+	  input=$$output; \
+	done; \
+	echo "slew: no result"; exit 1

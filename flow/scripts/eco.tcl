@@ -20,9 +20,16 @@ source $::env(SCRIPTS_DIR)/settings.tcl
 # session of its own, with no global or detailed routing, and swaps the drivers of slow pins to a
 # faster threshold (the stage 5_2_eco). Both modes read the parasitics ECO_SPEF, extracted from
 # ECO_INPUT in a session of its own.
+#
+# ECO_MOVES=slew repairs slew and capacitance alone, on every net of the block that is released,
+# and reroutes only the nets that it changed (the stage 5_3_slew). It reads the last routed
+# block's parasitics first, and when no pin is over its slew or capacitance limit at any corner
+# it writes the block unchanged and exits 0. Otherwise, with ECO_SLEW_REPAIR=1 it repairs,
+# reroutes and exits 4, so that make extracts the result and judges it again; with
+# ECO_SLEW_REPAIR=0 (the last judgement) it stops with an error.
 set eco_moves $::env(ECO_MOVES)
-if {$eco_moves ni {all vt_swap}} {
-  error "ECO_MOVES must be all or vt_swap, not $eco_moves"
+if {$eco_moves ni {all vt_swap slew}} {
+  error "ECO_MOVES must be all, vt_swap or slew, not $eco_moves"
 }
 puts "ECO moves: $eco_moves"
 read_db $::env(ECO_INPUT)
@@ -36,8 +43,16 @@ step_done "read the database and libraries"
 
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
+# The stage's name prefixes its route reports and logs
+set stage $::env(ECO_STAGE)
 set summary $::env(ECO_SUMMARY)
 file delete $summary
+
+# The slew stage judges the routed block before any change (eco_slew.tcl)
+if {$eco_moves eq "slew"} {
+  source $::env(SCRIPTS_DIR)/eco_slew.tcl
+  slew_judge
+}
 
 source $::env(SCRIPTS_DIR)/eco_common.tcl
 source $::env(SCRIPTS_DIR)/eco_split.tcl
@@ -140,6 +155,9 @@ if {$eco_moves eq "all"} {
   repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
   step_done "repair_timing -hold"
+} elseif {$eco_moves eq "slew"} {
+  slew_repair
+  step_done "repair_design on the nets over a limit"
 } else {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -sequence vt_swap -skip_last_gasp -verbose
@@ -177,13 +195,17 @@ if {$eco_moves eq "all"} {
 }
 
 # Give each load of a tie cell its own tie cell
+# The slew stage leaves the tie cells as they are: repair_tie_fanout takes out and adds again
+# every tie cell of the block (105 on r25), which would reroute all their nets.
 if {[llength $tie_nets]} {
   unset_dont_touch [get_nets $tie_nets]
 }
-foreach port $::env(ECO_TIE_PORTS) {
-  repair_tie_fanout -verbose $port
+if {$eco_moves ne "slew"} {
+  foreach port $::env(ECO_TIE_PORTS) {
+    repair_tie_fanout -verbose $port
+  }
+  step_done "repair_tie_fanout"
 }
-step_done "repair_tie_fanout"
 
 # Legalise new and resized cells around the unchanged ones
 set held {}
@@ -262,7 +284,7 @@ puts "Nets unrouted: $unrouted of [dict size $touched] touched ($::env(ECO_UNROU
 # The router can stop with DRT-1231 on a pin of an untouched net, whose old wire no longer
 # reaches an access point, ten minutes or more into the route. Those pins are kept in a list
 # beside the reports, so that a rerun of the stage unroutes their nets from the start.
-set no_access $reports/5_2_eco_route_no_access.txt
+set no_access $reports/${stage}_no_access.txt
 proc unroute_pins {pins} {
   set count 0
   foreach pin $pins {
@@ -283,7 +305,7 @@ if {[file exists $no_access]} {
 step_done "find and unroute the touched nets"
 
 # Route the touched nets globally
-set congestion $reports/5_2_eco_route_congestion.rpt
+set congestion $reports/${stage}_congestion.rpt
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
 step_done "end the incremental global route"
@@ -310,13 +332,13 @@ step_done "fill"
 # again and the new session unroutes the pin's net from the start. A second detailed_route
 # in the same session rerouted the whole block (4.1 million violations after its first
 # iteration on r09).
-set drc_report $reports/5_2_eco_route_drc.rpt
-set route_log $::env(BUILD)/logs/5_2_eco_route_drt.log
+set drc_report $reports/${stage}_drc.rpt
+set route_log $::env(BUILD)/logs/${stage}_drt.log
 proc route_detail {} {
   detailed_route \
     -droute_end_iter $::env(DRT_END_ITERATION) \
     -output_drc $::drc_report \
-    -output_maze $::env(BUILD)/logs/5_2_eco_route_maze.log \
+    -output_maze $::env(BUILD)/logs/${::stage}_maze.log \
     -verbose 1
 }
 if {![dict size $touched] && !$unrouted} {
@@ -365,6 +387,15 @@ if {$violations} {
 # Write the database; the next stage extracts it in a session of its own and reports on it
 write_db $output
 step_done "write the database"
+if {$eco_moves eq "slew"} {
+  set stream [open $summary a]
+  puts $stream "\nStep times"
+  foreach line $step_times {
+    puts $stream $line
+  }
+  close $stream
+  exit 4
+}
 
 # Add the step times to the summary
 set stream [open $summary a]

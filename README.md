@@ -119,7 +119,8 @@ rebuilt from the committed files, and a stage is redone only when the content of
 | `make synth`, `make place`, `make ir` | Synthesis, floorplan to placement, and the IR estimate at placement |
 | `make check-floorplan` | Holds the placed database to the floorplan and scan targets |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree, global and detailed routing, fill and GDS |
-| `make eco` | Post-route ECO in two stages: `5_2_eco_route` splits slow scan-enable and heavy nets into groups by location, repairs slew, capacitance, setup and hold with buffers and sizing on the extracted routes and routes every signal net again on the kept guides (`ECO_ROUTE=0` leaves it out); `5_2_eco` applies threshold swaps for setup and slew on the extracted result, every wire kept |
+| `make eco` | Post-route ECO in two stages: `5_2_eco_route` splits slow scan-enable and heavy nets into groups by location, repairs slew, capacitance, setup and hold with buffers and sizing on the extracted routes and routes again only the nets whose pins changed (`ECO_UNROUTE=all` routes every signal net again on the kept guides; `ECO_ROUTE=0` leaves the stage out); `5_2_eco` applies threshold swaps for setup and slew on the extracted result, every wire kept |
+| `make slew` | Slew and capacitance on the released routes (`5_3_slew`, read by the final stage): extracts the swapped block and, when any pin is over its limit at any corner, repairs every net with buffers and sizing, routes again only the nets whose pins changed, and judges the result again, for up to `SLEW_ROUNDS` (2) rounds; a pin still over stops the stage |
 | `make clock-levels` | Routed clock wire by layer and class, arrival by level, and the insertion budget split, from the final database and the slow SPEF |
 | `make views` | LEF abstract, Liberty and SPEF at SS, TT and FF, netlist and SDC, in `build/iotlb/views` |
 | `make signoff` | Every stage from synthesis to the views, the whole `signoff run`, then the own checks; it fails if `signoff run` fails (SIGNOFF FAIL or ERROR) or an own check fails; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
