@@ -137,10 +137,12 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/stamps/eco.sha
 # The last routing step of the ECO route stage takes every wire up again after its repair has
 # judged them, and the threshold swaps change drivers after that (r25: a 110 um net left at
 # 374.1 ps at SS after the route, 360.0 ps after the swaps). This stage judges every net on the
-# extracted routes of the swapped block. With no pin over its slew or capacitance limit at any
-# corner it passes the block on unchanged. Otherwise it repairs the nets of those pins, reroutes
-# only the nets whose pins changed, extracts the result and judges it again, for up to
-# SLEW_ROUNDS rounds of repair. A pin still over a limit after the last round stops the stage.
+# extracted routes of the swapped block, and hold at every endpoint. With no pin over its slew or
+# capacitance limit and no hold slack under zero at any corner it passes the block on unchanged.
+# Otherwise it repairs hold to ECO_HOLD_MARGIN ps and the nets of those pins, reroutes only the
+# nets whose pins changed, extracts the result and judges it again, for up to SLEW_ROUNDS rounds of
+# repair. A pin still over a limit or a hold miss after the last round stops the stage (r26: 5 pins
+# up to 499.8 ps and one hold endpoint at -2.8 ps at FF after the ECO route and swaps).
 SLEW_INPUT := $(BUILD)/5_2_eco.odb
 SLEW_OUTPUT := $(BUILD)/5_3_slew.odb
 SLEW_ROUNDS ?= 2
@@ -150,14 +152,18 @@ SLEW_ROUNDS ?= 2
 # was under the limit on it).
 ECO_SLEW_WIRE_UM ?= 40
 ECO_SLEW_REPAIR_MARGIN ?= 30
-SLEW_SETTINGS := $(ROUTE_COMMON) ECO_CORNERS=$(ECO_CORNERS) ECO_SLEW_WIRE_UM=$(ECO_SLEW_WIRE_UM) \
-  ECO_SLEW_REPAIR_MARGIN=$(ECO_SLEW_REPAIR_MARGIN) SLEW_ROUNDS=$(SLEW_ROUNDS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
+# An input port's net over a limit gets this buffer beside the pin, since repair_design leaves it as it is
+ECO_SLEW_PORT_BUFFER ?= BUFx12f_ASAP7_75t_L
+SLEW_SETTINGS := $(ROUTE_COMMON) ECO_CORNERS=$(ECO_CORNERS) ECO_SLEW_WIRE_UM=$(ECO_SLEW_WIRE_UM) ECO_SLEW_PORT_BUFFER=$(ECO_SLEW_PORT_BUFFER) \
+  ECO_SLEW_REPAIR_MARGIN=$(ECO_SLEW_REPAIR_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SLEW_ROUNDS=$(SLEW_ROUNDS) \
+  ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
   ECO_TIE_PORTS='$(ECO_TIE_PORTS)' GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) DRT_END_ITERATION=$(DRT_END_ITERATION) \
   FILL_CELLS=$(FILL_CELLS)
 SLEW_ENV := ECO_CORNERS='$(ECO_CORNERS)' ECO_SLEW_WIRE_UM=$(ECO_SLEW_WIRE_UM) ECO_SLEW_REPAIR_MARGIN=$(ECO_SLEW_REPAIR_MARGIN) \
+  ECO_SLEW_PORT_BUFFER=$(ECO_SLEW_PORT_BUFFER) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
   ECO_UNROUTE=touched ECO_TIE_PORTS='$(ECO_TIE_PORTS)' ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) $(ECO_SE_SETTINGS) \
-  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_MOVES=slew ECO_STAGE=5_3_slew ECO_SPEF=$(BUILD)/5_3_slew_input.spef
+  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MOVES=slew ECO_STAGE=5_3_slew ECO_SPEF=$(BUILD)/5_3_slew_input.spef
 
 .PHONY: slew
 slew: $(SLEW_OUTPUT)

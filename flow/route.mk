@@ -249,9 +249,11 @@ own-checks-selftest: check-clock-selftest check-slvt-selftest check-grid-tracks-
 
 # Every stage from synthesis to the views, then sign-off and the own checks
 # The own checks run whatever the verdict, and the target then fails if signoff run or an own check failed.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. SIGNOFF_JOBS sets signoff run's jobs
+# (NUM_CORES by default), which no stage's result depends on.
+SIGNOFF_JOBS ?= $(NUM_CORES)
 signoff: $(VIEW_FILES) $(BUILD)/6_final.gds
-	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff-full || status=$$?; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=$$?; \
 	echo "signoff: signoff run ended with status $$status, report in build/signoff-full"; \
 	own=0; $(MAKE) --no-print-directory own-checks || own=$$?; \
 	echo "signoff: own checks ended with status $$own"; \

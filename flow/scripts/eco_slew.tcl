@@ -1,11 +1,14 @@
 # Slew stage (5_3_slew): the judgement of the routed block and the repair of the nets over a limit
-# eco.tcl sources this file when ECO_MOVES=slew, so that the ECO's other stages do not depend on it.
+# and of hold misses. eco.tcl sources this file when ECO_MOVES=slew, so that the ECO's other stages do
+# not depend on it.
 
-# Judge the routed block's slew and capacitance before any change
-# The count is of pins over their Liberty limits at any corner, on the extracted parasitics of the
-# routes as they stand. With none over, the block is written unchanged and the session ends.
+# Judge the routed block's slew, capacitance and hold before any change
+# The count is of pins over their Liberty limits, and of hold endpoints under zero slack, at any
+# corner, on the extracted parasitics of the routes as they stand. The ECO route stage repairs hold
+# to a margin on estimated wires, and its route can still leave an endpoint short (r26: -2.8 ps at
+# FF). With nothing over and no hold miss, the block is written unchanged and the session ends.
 proc slew_judge {} {
-  global block corners summary slew_nets
+  global block corners summary slew_nets hold_misses
   if {![file exists $::env(ECO_SPEF)]} {
     error "no extracted parasitics in $::env(ECO_SPEF)"
   }
@@ -17,20 +20,36 @@ proc slew_judge {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -max_count 20 -no_line_splits
   set text [sta::redirect_string_end]
-  set line "Routed block: $slew_over pins over the slew limit, $cap_over over the capacitance limit"
+  set hold_misses 0
+  set hold_lines {}
+  foreach corner $corners {
+    set failing [find_timing_paths -scenes $corner -path_delay min -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0]
+    set worst ""
+    foreach path [find_timing_paths -scenes $corner -path_delay min] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    incr hold_misses [llength $failing]
+    lappend hold_lines [format "hold at %s: WNS %s ps, %d endpoints under zero" $corner \
+      [expr {$worst eq "" ? "none" : [format %.1f $worst]}] [llength $failing]]
+  }
+  set line "Routed block: $slew_over pins over the slew limit, $cap_over over the capacitance limit, $hold_misses hold misses ([join $hold_lines {; }])"
   puts $line
   puts $text
   set stream [open $summary a]
   puts $stream $line
   puts $stream $text
   close $stream
-  if {$slew_over == 0 && $cap_over == 0} {
+  if {$slew_over == 0 && $cap_over == 0 && $hold_misses == 0} {
     write_db $::env(ECO_OUTPUT)
-    puts "No pin over its limit: the block is written unchanged"
+    puts "No pin over its limit and no hold miss: the block is written unchanged"
     exit 0
   }
   if {!$::env(ECO_SLEW_REPAIR)} {
-    error "$slew_over pins over the slew limit and $cap_over over the capacitance limit after the last repair round"
+    error "$slew_over pins over the slew limit, $cap_over over the capacitance limit and $hold_misses hold misses after the last repair round"
   }
 
   # Note the nets of the pins over a limit at any corner, for the repair below
@@ -53,7 +72,7 @@ proc slew_judge {} {
       }
     }
   }
-  if {![dict size $slew_nets]} {
+  if {($slew_over || $cap_over) && ![dict size $slew_nets]} {
     error "slew stage: pins over a limit were counted, but none was listed"
   }
   puts "Nets with a pin over a limit: [join [dict keys $slew_nets] {, }]"
@@ -66,7 +85,54 @@ proc slew_judge {} {
 # the nets judged over a limit are buffered wherever their wire is longer than ECO_SLEW_WIRE_UM
 # and sized to ECO_SLEW_REPAIR_MARGIN percent inside the limits on the estimate.
 proc slew_repair {} {
-  global block slew_nets
+  global block slew_nets hold_misses
+  if {$hold_misses} {
+    # Hold first, on every endpoint under zero at any corner, to ECO_HOLD_MARGIN ps
+    repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) \
+      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+  }
+  if {![dict size $slew_nets]} {
+    return
+  }
+
+  # Give each input port whose net is over a limit a buffer beside its pin
+  # repair_design leaves a net that an input port drives as it is, and buffer_ports skips an input
+  # under case analysis (r26: test_mode, 372 ps at three reset-bypass loads). The buffer takes every
+  # load of the port's net, and its own net joins the nets that repair_design may buffer further.
+  set master [[ord::get_db] findMaster $::env(ECO_SLEW_PORT_BUFFER)]
+  if {$master eq "NULL"} {
+    error "slew stage: no master $::env(ECO_SLEW_PORT_BUFFER)"
+  }
+  set port_count 0
+  foreach name [dict keys $slew_nets] {
+    set net [$block findNet $name]
+    set port ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set port $bterm
+      }
+    }
+    if {$port eq ""} {
+      continue
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $master slew_port_buffer_[incr port_count]]
+    $buffer setSourceType TIMING
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block [$buffer getName]_net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    dict set slew_nets [$output getName] 1
+    puts "Port [$port getName]: loads moved behind [$buffer getName] ($::env(ECO_SLEW_PORT_BUFFER))"
+  }
+
   set held_nets {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $slew_nets [$net getName]]} {
