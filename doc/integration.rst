@@ -6,10 +6,8 @@ beside each DMA cluster, and each is independent of the others. The block is a 3
 east-west, 280.368 x 190.080 um (53,292.3 um2), fixed at RTL freeze (commit dc2a28c). It uses M1 to M7 only and
 takes its supply at the ends of its M7 straps on the north and south edges.
 
-Measured figures come from run r23, the database of release 1.1 (commit 130216f, r20's stages from an empty
-build folder up to detailed routing, then the ECO), which is not signed off: its sign-off passes timing in
-both modes at SS, TT and FF, lvs, routing and drc, and leaves 2 pins at FF over the 320 ps slew
-limit, by at most 1.1 ps. ``make handoff-figures`` prints every measured figure of these notes from the build
+Measured figures come from run r26, the database of release 1.3 (commit 8d01ebc), whose whole sign-off run ends
+SIGNOFF PASS. ``make handoff-figures`` prints every measured figure of these notes from the build
 folder and its sign-off reports. The SRAM macros have a typical Liberty view only, which every corner loads, so
 figures that rest on the macros' timing or power are estimates.
 Coordinates are in um from the southwest corner of the block in R0.
@@ -186,31 +184,31 @@ The block's static drop limit (3% of the supply, 21 mV at 0.70 V) is measured fr
 cell rails. The drop of the chip's grid up to the strap ends adds to it, so the chip must budget its own share
 separately.
 
-.. list-table:: Power and static drop (r23, estimates)
+.. list-table:: Power and static drop (r26, estimates)
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Value
    * - Power on the bench's workload run at TT
-     - 42.9 mW, of which 25.6 mW in the macros
+     - 42.8 mW, of which 25.6 mW in the macros
    * - Current in each rail
-     - about 61 mA, about 0.43 mA for each strap end
+     - about 61 mA, about 0.42 mA for each strap end
    * - Worst drop on VDD, from the strap ends
-     - 7.34 mV (1.05%)
+     - 7.57 mV (1.08%)
    * - Worst drop on VSS, from the strap ends
-     - 6.59 mV (0.94%)
+     - 7.00 mV (1.00%)
 
 The drop is solved with every strap end on both edges held at the supply. The macro power comes from the macros'
 Liberty alone, so power and drop are estimates. The current is the power divided by the supply. If the chip holds
-the total drop to the cell rails at 3%, r23 leaves its grid 13.7 mV on VDD and 14.4 mV on VSS up to the strap ends.
+the total drop to the cell rails at 3%, r26 leaves its grid 13.4 mV on VDD and 14.0 mV on VSS up to the strap ends.
 
 Clocks
 ------
 
 ``clk_core`` runs at 900 MHz and ``clk_fab`` at 750 MHz, asynchronous to each other. ``clk_core`` enters on M5 at
 the south edge, 3.18 um from the southwest corner, where the chip's clock spine must end. ``clk_fab`` enters on M4
-at the east edge. In r23 the pins load the chip's clock nets with 8.8 fF and 5.3 fF at SS.
+at the east edge. In r26 the pins load the chip's clock nets with 8.8 fF and 4.4 fF at SS.
 
 The port budgets are measured from the clock arrival at the register nearest the mean arrival (the reference
 register of the sign-off SDC). The chip's clock tree must therefore clock every partner register at the same time
@@ -218,7 +216,7 @@ as that register, which is the arrival at the block's pin plus the Mean column b
 looks like a sink with that insertion delay. The Liberty views carry the tree in their arcs, so chip-level timing
 with them needs no added latency.
 
-.. list-table:: Clock arrival from the pin, ``func`` mode (r23)
+.. list-table:: Clock arrival from the pin, ``func`` mode (r26)
    :header-rows: 1
    :widths: 16 12 18 30 24
 
@@ -229,40 +227,40 @@ with them needs no added latency.
      - Latest
    * - ``clk_core``
      - SS
-     - 271.5 ps
-     - 297.0 ps
-     - 315.5 ps
+     - 266.5 ps
+     - 293.7 ps
+     - 317.7 ps
    * - ``clk_core``
      - TT
-     - 220.5 ps
-     - 239.8 ps
-     - 261.7 ps
+     - 213.1 ps
+     - 238.3 ps
+     - 257.3 ps
    * - ``clk_core``
      - FF
-     - 190.7 ps
-     - 210.2 ps
-     - 234.9 ps
+     - 185.2 ps
+     - 209.8 ps
+     - 229.4 ps
    * - ``clk_fab``
      - SS
-     - 99.0 ps
-     - 111.3 ps
-     - 123.8 ps
+     - 93.9 ps
+     - 102.0 ps
+     - 110.0 ps
    * - ``clk_fab``
      - TT
-     - 76.5 ps
-     - 85.6 ps
-     - 95.6 ps
+     - 72.8 ps
+     - 78.5 ps
+     - 84.5 ps
    * - ``clk_fab``
      - FF
-     - 64.4 ps
-     - 71.9 ps
-     - 80.6 ps
+     - 61.6 ps
+     - 66.1 ps
+     - 70.9 ps
 
 The table gives the sign-off arrivals at the register clock pins without the OCV derate. With the 5% late derate on
-every cell and net, ``scripts/check_clock.tcl`` reads 340.6 ps at the latest ``clk_core`` register at SS and
-49.6 ps of skew in r23, within the specification's limits of 350 ps and 80 ps. At TT it reads 282.7 ps and 46.6 ps,
-and at FF 253.6 ps and 49.6 ps. The reference registers are ``u_sweep.group_q[0]``
-on ``clk_core`` and ``u_walk_port.u_response_fifo.memory[12][0]`` on ``clk_fab``.
+every cell and net, ``scripts/check_clock.tcl`` reads 342.5 ps at the latest ``clk_core`` register at SS and
+57.4 ps of skew in r26, within the specification's limits of 350 ps and 80 ps. At TT it reads 276.9 ps and 49.1 ps,
+and at FF 246.8 ps and 49.0 ps. The reference registers are ``u_sweep.state_q[8]`` on ``clk_core`` and
+``u_walk_port.u_response_fifo.memory[8][49]`` on ``clk_fab``.
 
 Each copy needs its own end of the ``clk_core`` spine at its southwest corner and its own ``clk_fab`` branch at
 its east edge. No signal runs between copies, so their arrivals need not match each other. Balance each
@@ -276,7 +274,7 @@ The chip's part of each port path must fit in the external delay of the table. F
 partner register's clock to output, its logic and the wire to the pin. For an output, it is the wire from the pin
 and the partner register's setup. Both are measured from the reference arrival. The minimum external delay is 0 ps on
 every port, so the chip's shortest path must not be negative when its partner register is clocked at the
-reference arrival. The slack columns give what r23 leaves inside the block. They come from the sign-off's slack of
+reference arrival. The slack columns give what r26 leaves inside the block. They come from the sign-off's slack of
 each endpoint, so an input path that ends on a register whose worst path starts elsewhere is not counted.
 
 .. list-table::
@@ -286,27 +284,27 @@ each endpoint, so an input path that ends on a register whose worst path starts 
    * - Ports
      - Clock
      - External delay
-     - Worst setup slack at SS, in and out (r23)
-     - Worst hold slack at FF, in and out (r23)
+     - Worst setup slack at SS, in and out (r26)
+     - Worst hold slack at FF, in and out (r26)
    * - ``xlt_req_*``, ``xlt_rsp_*``
      - ``clk_core``
      - 445 ps
-     - +139.1 ps, +392.2 ps
-     - +31.7 ps, +58.2 ps
+     - +160.0 ps, +380.3 ps
+     - +24.9 ps, +57.2 ps
    * - ``cmd_*``, ``cpl_*``
      - ``clk_core``
      - 555 ps
-     - +64.1 ps, +326.3 ps
-     - +32.7 ps, +59.6 ps
+     - +53.8 ps, +346.3 ps
+     - +22.1 ps, +43.3 ps
    * - ``walk_req_*``, ``walk_rsp_*``
      - ``clk_fab``
      - 730 ps
-     - +251.9 ps, +385.5 ps
-     - +23.5 ps, +55.2 ps
+     - +257.1 ps, +383.0 ps
+     - +23.2 ps, +56.3 ps
 
 The scan, test and reset pins have 40% of their clock's period outside the block in ``func`` (445 ps on
-``clk_core``, 534 ps on ``clk_fab``) and 4.0 ns in ``shift``. In r23 every input meets hold at SS, TT and FF;
-the least input hold slack is +23.5 ps at FF on ``walk_rsp_data[26]``. 41 inputs, among them the resets, ``scan_en`` and
+``clk_core``, 534 ps on ``clk_fab``) and 4.0 ns in ``shift``. In r26 every input meets hold at SS, TT and FF;
+the least input hold slack is +17.2 ps at FF on ``scan_in[3]``. 41 inputs, among them the resets, ``scan_en`` and
 ``test_mode``, start no endpoint's worst hold path, so the sign-off reports give them no figure of their own.
 
 Resets

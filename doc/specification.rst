@@ -14,8 +14,8 @@ You will find the behaviour at the ports in the Interface chapter, and the row f
 built in the Microarchitecture chapter. Where this chapter and the Lerma IOTLB requirements differ, the
 requirements stand.
 
-This chapter describes release 1.2 of the block, built from commit 25f81c7 (run r25). Release 1.2 is not signed
-off: its sign-off leaves 2 pins on one net over the 320 ps slew limit at SS, TT and FF, as the README states.
+This chapter describes release 1.3 of the block, built from commit 8d01ebc (run r26) on the RTL of 25f81c7.
+Its whole sign-off run ends SIGNOFF PASS, as the README states.
 
 Fixed names
 -----------
@@ -633,9 +633,11 @@ clock gates on a tree of their own and balanced them against the registers only 
 r07 the gated branches then landed up to 150 ps after the register tree once routed, and the insertion reached
 441.9 ps.
 
-Every register hangs on a leaf driver placed at the centre of at most 24 registers within 32 um. A leaf driver
-is a clock gate, cloned once for each such group of its registers, or a leaf buffer (BUFx12f) for ungated
-registers, so a gate takes the place of the leaf level and no gated branch is deeper than an ungated one. Each
+Every register hangs on a leaf driver placed at the centre of its group of registers within 32 um. A leaf driver
+is a clock gate (ICGx5), cloned once for each group of at most 16 of its registers, or a leaf buffer (BUFx12f)
+for at most 24 ungated registers, so a gate takes the place of the leaf level and no gated branch is deeper than
+an ungated one. A gate is slower than a leaf buffer under the same load, and every leaf is delayed up to the
+slowest, so gates get the smaller groups. Each
 SRAM clock pin has a leaf buffer of its own beside it, so the macros sit at the same depth as the registers.
 Above the leaves, levels of BUFx16f buffers each drive at most eight nodes of the level below from their centre,
 with the group diameter doubling from 60 um at each level, and each buffer above the first level is moved 40% of

@@ -24,8 +24,8 @@ On r25's final database with its slow SPEF (the own check's setting, 5% late der
 leaves with no balancing buffer above it is a floor that the tree is balanced up to, and the latest of them were
 the clock gates of 24 registers under ``clock_level3_clk_core_3``: their gate input saw the clock at 305 ps and
 their latest register at 349.1 to 352.4 ps, 45 ps later. Gates of 9 registers took 30 ps and leaf buffers of 14
-registers 20 ps from input to sink. r25's database of release 1.1 (r23) was not kept, so the two layouts were not
-compared sink by sink; r25's placement, rebuilt from its RTL mends, put five of these 24-register gates under one
+registers 20 ps from input to sink. r23's database (release 1.1) was not kept, so the two layouts were not compared
+sink by sink; r25's placement, rebuilt from its RTL mends, put five of these 24-register gates under one
 first-level buffer.
 
 .. code-block:: text
@@ -36,9 +36,11 @@ first-level buffer.
     icg n=1117 min 294.5 med 321.7 max 352.4
     buf n=316 min 296.1 med 328.1 max 348.8
 
-Two trial trees were built from r25's placement on 4 threads, with gates of at most 16 and of at most 12
-registers. Both balanced to 323.4 and 323.5 ps on placement parasitics (r25: 330.7 ps); the limit of 16 was
-taken, since 12 gave no more and adds clones.
+Trial tree stages with gates of at most 16 and of at most 12 registers were started from r25's placement on 4
+threads. The first stopped when its script was edited under it; r26's own tree stage (8 threads) is the case of
+16. With 12 the tree balanced to 323.5 ps on placement parasitics and trimmed to 332.4 ps on the global routes,
+against 323.4 and 334.5 ps with 16 (r25: 330.7 and 339.7 ps). 16 was kept: 12 adds 158 more clones for 2 ps at
+the trim, which is within the stage's balancing step of 21 ps.
 
 Stages
 ------
@@ -134,8 +136,30 @@ The stage's final database became ``5_3_slew.odb``, which the final stage read.
 Sign-off
 --------
 
-The whole sign-off run had not ended when this part of the record was written. The own checks (``make
-own-checks`` on the final database and views) read:
+The first whole run (``make signoff NUM_CORES=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``) was stopped after 14
+minutes: electrical passed every slew and capacitance item but failed on the pending row of release 1.2, which
+nothing failed under any more ("remove the row"). With the row taken out, ``signoff run signoff/iotlb.toml -j 14
+--record --out build/signoff-full`` ran the whole sign-off on the final database:
+
+.. code-block:: text
+
+    PASS  electrical   13 of 13 items passed, 1506 s
+    PASS  slack        36 of 36 items passed, 1519 s
+    PASS  ir           2 of 2 items passed, 2477 s
+    PASS  drc          3 of 3 items passed, 2578 s
+    PASS  clocks       16 of 16 items passed, 2783 s
+    PASS  routing      6 of 6 items passed, 2906 s
+    PASS  rtl          7 of 7 items passed, 4175 s
+    SIGNOFF PASS iotlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack in func: setup +7.5 ps at SS, +179.0 ps at TT, +246.9 ps at FF; hold +20.8 ps at SS, +13.9 ps at TT
+and +5.4 ps at FF. In shift, setup is +837.4 ps at SS and hold the same as in func. Power is 42.8 mW, and the
+static drop 7.57 mV on VDD (1.08%) and 7.00 mV on VSS (1.00%). lock, design, size, structure, equiv, placement,
+grid, lvs, bench, coverage, parasitics, corners, macros, power, exceptions, constrained, sdc, gatesim, crossings,
+mutants and goals pass as well. The rtl check left 7 of 44,461 points to random cycles, which found no difference.
+``runs/signoff.csv`` holds the run's figures. ``signoff run --release`` was not run.
+
+The own checks (``make own-checks``, run beside the first sign-off attempt on the same final database and views) read:
 
 .. code-block:: text
 
@@ -158,3 +182,16 @@ own-checks`` on the final database and views) read:
 
 The pictures are r26's final layout, its clock nets alone (``make pictures``) and the congestion map of its global
 route.
+
+``make handoff-figures`` on the same build and ``build/signoff-full`` gave the figures of the integration notes and
+the grid track note.
+
+Next
+----
+
+- ``signoff run --release`` on r26.
+- The touched ECO route stopped twice on DRT-1231 at pins of untouched nets, 37 minutes lost; unrouting the nets
+  of cells that abut a changed cell before the route may avoid the restarts. Not tried.
+- After the trim on global routes, the latest sinks at the global-route estimate are leaves with two balancing
+  buffers above them, about 10 ps after the unbuffered floor; the trim's 21 ps step overshoots there. Not read
+  further.

@@ -306,3 +306,14 @@ did not reach.
      - 0 (router)
      - not read
      - `r25 <r25_rtl_mends.rst>`_
+   * - r26
+     - 8d01ebc (RTL of 25f81c7; gate leaves of 16, touched ECO route, slew stage), from the clock tree on
+     - SIGNOFF PASS
+     - +7.5 ps (sign-off)
+     - met (sign-off)
+     - 0
+     - met (sign-off, +5.4 ps)
+     - 0
+     - 0 (router)
+     - not read
+     - `r26 <r26_gate_leaves_slew_stage.rst>`_
